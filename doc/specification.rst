@@ -1,0 +1,640 @@
+Moonwort-CPR specification
+==========================
+
+Moonwort-CPR tracks the carrier phase and cancels adjacent-carrier crosstalk
+for one time slice of a four-carrier 16QAM superchannel. Every 888.8 ps cycle
+it takes two symbols of each carrier from the equalizer and hands eight
+corrected symbols to the demapper, with no stalls and a fixed latency of 24
+cycles. It is built in ASAP7 at 1.125 GHz.
+
+The tracker follows the master-slave blind phase search of "Low-Complexity
+Blind Phase Search Algorithm for Master-Slave Carrier Under Frequency Offset
+Conditions" (section 2.2). A master phase estimated from pilots is shared by
+the four carriers, and each carrier runs a small blind phase search whose
+center is the master plus an offset that the carrier tracks itself.
+
+This document is the reference for the RTL, the bit-accurate model in
+``model/`` and the testbench. Port and register details are in the interface
+document (*Moonwort-CPR interface*), and the findings of the plan review with
+their fixes are in *Moonwort-CPR design review*.
+
+Structure
+---------
+
+The design has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``cpr_part``
+     - One carrier: input and link registers, crosstalk cancellation, the
+       test rotations, slicers and distances, the 33-symbol window with its
+       four history memories, argmin, unwrap, the delay line memory, the
+       final derotation and the output slicer. Hardened once and placed four
+       times (``u_part0`` to ``u_part3``, carrier 0 at the west).
+   * - ``cpr_top``
+     - Equalizer registers, neighbor exchange registers in the channels,
+       the pilot estimator with the pilot store and the pilot-position
+       search, the slice exchange, the coefficient store and its reload,
+       master distribution, the register port, reset synchronizers and the
+       demapper registers in the south strip.
+
+Number formats
+--------------
+
+Phases are 8-bit unsigned values in units of 2 pi / 256 and wrap modulo 256.
+A phase difference is read as a signed 8-bit value in [-128, 127] where the
+text says signed.
+
+Symbols are complex values with signed 8-bit real (I) and imaginary (Q)
+parts. A 16QAM point has the levels -96, -32, 32 and 96 on each axis. Pilot
+points and decisions code each axis in two bits, Gray coded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Level in the data
+     - Pilot value
+   * - ``00``
+     - -96
+     - -3
+   * - ``01``
+     - -32
+     - -1
+   * - ``11``
+     - 32
+     - 1
+   * - ``10``
+     - 96
+     - 3
+
+A 4-bit point is ``{I code, Q code}``.
+
+Shared arithmetic
+~~~~~~~~~~~~~~~~~
+
+``>>`` is an arithmetic shift (floor). ``sat8`` clamps to [-128, 127] and
+``sat6`` to [-32, 31].
+
+``COS[p]`` and ``SIN[p]`` are ``round(127 cos(2 pi p / 256))`` and
+``round(127 sin(2 pi p / 256))``, rounded to the nearest integer. The values
+lie in [-127, 127]. The RTL holds the 65-entry quarter-wave table and derives
+the rest by symmetry.
+
+Derotation of a complex value ``v`` by a phase ``p`` is used everywhere a
+rotation appears:
+
+.. code-block:: text
+
+   derot(v, p).re = (v.re * COS[p] + v.im * SIN[p] + 64) >> 7
+   derot(v, p).im = (v.im * COS[p] - v.re * SIN[p] + 64) >> 7
+
+For an 8-bit input the result fits in 9 signed bits and is kept at that width
+unless the text says ``sat8``.
+
+The angle of a complex value ``(x, y)`` is computed by ``angle8``, a 12-step
+vectoring CORDIC in 16-bit phase units, rounded to 8 bits:
+
+.. code-block:: text
+
+   if x == 0 and y == 0: return 0
+   z = 0
+   if x < 0: x, y, z = -x, -y, 32768
+   for i in 0 .. 11:
+       if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + T[i]
+       else:      x, y, z = x - (y >> i), y + (x >> i), z - T[i]
+   return ((z + 128) >> 8) mod 256
+
+``T[i] = round(atan(2^-i) * 65536 / (2 pi))``, which is 8192, 4836, 2555,
+1297, 651, 326, 163, 81, 41, 20, 10, 5. The updates of ``x`` and ``y`` in one
+step both use the values from before that step. Inputs are at most 22 bits
+wide, and the RTL carries ``x`` and ``y`` two bits wider than the input.
+
+Timing reference
+----------------
+
+All behaviour is defined against the pair time ``t``. Pair time 0 is the
+first cycle after a reset of ``rst_n`` in which the equalizer register can
+accept a word, and ``t`` counts every cycle from there, valid or not. The
+pair presented on ``eq_data`` before the rising edge that begins cycle ``t``
+is pair ``t``. With ``rst_n`` rising between two clock edges, pair 0 is the
+word captured by the fourth rising edge after that, because the reset passes
+two synchronizer stages and one pipeline register first.
+
+The stream is cut into blocks of 32 pairs. Block ``b`` holds the pairs
+``32b`` to ``32b + 31``. The tracking state changes only between blocks.
+
+Data path
+---------
+
+Input and neighbor exchange
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer word holds, for carrier ``c`` and lane ``l``, the symbol
+``{I[7:0], Q[7:0]}`` at bits ``32c + 16l``. Lane 0 is the earlier symbol, so
+the symbol number of pair ``t`` lane ``l`` is ``n = 2t + l``. ``eq_pilot``
+marks a cycle whose eight symbols are all pilots, and it counts only with
+``eq_valid``.
+
+The top registers the word at the north edge and gives each partition its own
+32 bits with the common valid bit. Each partition registers its pair at its
+input pins and sends it, with its current offset, to both neighbors. The top
+registers each link word in the channel between the two partitions, and the
+receiving partition registers it again at its link pins. The partition delays
+its own pair to meet the neighbor pairs of the same pair time. No logic sits
+on either side of a channel. ``u_part0`` gets zero on its west input and
+``u_part3`` zero on its east input.
+
+Crosstalk cancellation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has two taps, ``hw`` for its west neighbor and ``he`` for its
+east neighbor, each a complex value with signed 8-bit parts scaled by 1/128.
+For pair ``t`` in block ``b`` and each lane, with ``x`` the own symbol and
+``xw`` and ``xe`` the neighbors' symbols of the same pair time and lane:
+
+.. code-block:: text
+
+   re = 128 * x.re - (gw.re * xw.re - gw.im * xw.im) - (ge.re * xe.re - ge.im * xe.im)
+   im = 128 * x.im - (gw.re * xw.im + gw.im * xw.re) - (ge.re * xe.im + ge.im * xe.re)
+   y  = (sat8((re + 64) >> 7), sat8((im + 64) >> 7))
+
+``gw`` and ``ge`` are the taps in use for block ``b``, rotated by the phase
+difference between the carriers as it stood one update earlier:
+
+.. code-block:: text
+
+   gw(b) = sat8(derot(hw(b), O_w(b-1) - O(b-1)))
+   ge(b) = sat8(derot(he(b), O_e(b-1) - O(b-1)))
+
+``O(b-1)`` is the carrier's own offset in block ``b - 1`` and ``O_w``,
+``O_e`` are the neighbors' offsets in that block, taken from the link. A tied
+link reads offset 0. ``hw(b)`` and ``he(b)`` are the taps that the reload
+during block ``b - 1`` delivered (see Coefficient reload). In block 0 both
+taps are zero. Since the master is common to all carriers, the difference of
+offsets is the difference of the carrier phases, and the rotation needs no
+value formed in the same block.
+
+Blind phase search
+~~~~~~~~~~~~~~~~~~
+
+The design has ``P`` test phases (the RTL parameter ``TEST_PHASES``, even,
+from 4 to 8; the chosen value is given under Size). The steps are
+``s_k = 2k - (P - 1)`` for ``k = 0 .. P - 1``, so {-5, -3, -1, 1, 3, 5} at
+P = 6. The center of block ``b`` is ``C(b) = M(b) + O(b)``, where ``M(b)`` is
+the master and ``O(b)`` the carrier's offset in that block. Every symbol of
+the block is derotated by each test phase:
+
+.. code-block:: text
+
+   z_k = derot(y, C(b) + s_k)                          9-bit parts
+   q(v) = 96 if v >= 64, 32 if v >= 0, -32 if v >= -64, else -96
+   e    = clamp(v - q(v), -64, 63)                     for each part of z_k
+   d_k  = min(e.re^2 + e.im^2, 2^W - 1)                0 for an invalid pair
+
+The distance width is ``W = min(15, 46 / (P/2))``: 15 bits at P = 4 and 6,
+11 bits at P = 8. The distance of a symbol of an invalid pair is 0 for every
+phase, so a gap biases no phase.
+
+Window and argmin
+~~~~~~~~~~~~~~~~~
+
+The score of symbol ``n`` for phase ``k`` is the sum of ``d_k`` over the 33
+symbols ``n - 16`` to ``n + 16``. Symbols before pair time 0 count as 0. The
+chosen phase ``k*(n)`` is the lowest ``k`` with the smallest score. The sum
+for lane 0 of pair ``t`` spans pairs ``t - 8`` to ``t + 8``; lane 1 spans
+lane 1 of ``t - 8`` to lane 0 of ``t + 9``.
+
+The sums are kept as running sums. Each cycle the distances of the pair that
+enters the window are added, and those of the pair that leaves it are read
+back from the history memories and subtracted. For lane 0 the leaving
+distances were written 17 cycles earlier, for lane 1 16 cycles earlier. A
+fill count, cleared by reset, masks each history read until that read's age
+has been written since reset, because the memories hold unknown data after
+power-up.
+
+Unwrap, final derotation and decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase of symbol ``n`` of block ``b`` is ``phi(n) = C(b) + s_k*(n)``,
+an 8-bit wrapping add of the chosen step to the pair's evaluation center,
+which travels down the pipeline with the pair. The cancelled symbol ``y``,
+held in the delay line memory, is derotated by it, and the output symbol is
+
+.. code-block:: text
+
+   z        = derot(y, phi(n))
+   decision = {code(q(z.re)), code(q(z.im))}                4 bits
+   residual = sat6(z.re - q(z.re)), sat6(z.im - q(z.im))    6 bits each
+   word     = {decision[3:0], residual I[5:0], residual Q[5:0]}
+
+``dm_data`` carries the word of carrier ``c`` lane ``l`` at bits
+``32c + 16l``, with ``dm_valid`` equal to the pair's valid bit. While
+``dm_valid`` is low, ``dm_data`` is zero.
+
+Latency
+~~~~~~~
+
+The word of pair ``t`` is launched on ``dm_data`` by the rising edge 24
+cycles after the edge that captured pair ``t`` in the equalizer register.
+Edges are counted from that capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Step
+   * - 0
+     - top, north band
+     - equalizer register
+   * - 1
+     - partition
+     - input register; pair sent to both neighbors
+   * - 2
+     - top, channel
+     - neighbor exchange register
+   * - 3
+     - partition
+     - link-pin register; own pair delayed to match
+   * - 4, 5
+     - partition
+     - cancellation products, then the sum
+   * - 6, 7
+     - partition
+     - test rotations
+   * - 8, 9
+     - partition
+     - slice error and squared distance
+   * - 10 to 17
+     - partition
+     - window look-ahead, 16 symbols at two a cycle
+   * - 18
+     - partition
+     - window sums
+   * - 19, 20
+     - partition
+     - argmin
+   * - 21
+     - partition
+     - unwrap
+   * - 22, 23
+     - partition
+     - final derotation
+   * - 24
+     - top, south strip
+     - demapper register, after the short output slicer in the partition
+
+The specification's bound is 26 cycles, and the demapper aligns the carriers
+on that bound. Two cycles are spare.
+
+Tracking loop
+-------------
+
+Offset update
+~~~~~~~~~~~~~
+
+The deciding pair of block ``b`` is pair ``32b + 12``. Its lane 0 window
+spans pairs ``32b + 4`` to ``32b + 20``, all in the block, so it was searched
+on one test grid. Its rotation happens at edge 6 and its argmin is known at
+edge 20, which is cycle 26 of the block on the rotation timeline, ahead of
+the next block's first rotation. The loop delay is therefore exactly one
+block. The step of block ``b`` is
+
+.. code-block:: text
+
+   step(b) = s_k*(2 (32b + 12))    if pairs 32b + 4 .. 32b + 20 are all valid
+             0                     otherwise
+
+and the offset of the next block is
+
+.. code-block:: text
+
+   O(b + 1) = O(b) + step(b) + M(b) - M(b + 1) + J(b)
+
+with 8-bit wrapping adds. ``M(b + 1)`` is the master and ``J(b)`` the
+carrier's own adjustment, both delivered by the top during block ``b``
+(see Master and adjustment). So the center moves by
+``C(b + 1) = C(b) + step(b) + J(b)``, and a new master never moves it. The
+base ``O(b) + M(b) - M(b + 1) + J(b)`` is formed before the block ends, so
+the closing path is one 8-bit add of the chosen step plus its select. A
+window that is not fully valid drops only the step. The master term and the
+adjustment are still applied, so the center stays continuous when a master
+changes during a gap.
+
+After a reset ``O(0) = 0`` and ``M(0) = 0``. The offset wraps freely; there is
+no lock bound on it. Loss of lock is detected from pilots instead.
+
+Frequency limit
+~~~~~~~~~~~~~~~
+
+The center moves by one step per block, at most ``P - 1`` units, which is 5
+units at P = 6. With a residual frequency offset of ``r`` units per block the
+deciding pair sees a phase error close to ``r``, since the loop delay is one
+block, and the nearest step follows it while ``|r|`` does not exceed the
+largest step. The tracker's limit is therefore 5 units per block of 64
+symbols, which is 2 pi x 5 / (256 x 64) = 1.92 mrad per symbol of the slice.
+A ramp of 6 units per block leaves the search range and the carrier slips by
+a quadrant within a few tens of blocks unless a pilot restores it. The
+model confirms the limit with ramps of 4.5 and 6 units per block.
+
+Inside a block the test grid is fixed, so a symbol near a block edge whose
+window reaches into the neighboring block is scored on two grids. Near an
+update such a symbol can be derotated up to the step size off the ideal
+phase. This loss is accepted, and the model reports the error against the
+position in the block.
+
+Pilots and the master
+---------------------
+
+Pilot correlation
+~~~~~~~~~~~~~~~~~
+
+The pilot store holds the 256-entry pilot sequence. Entry ``i`` holds the
+eight expected points of one pilot cycle, carrier ``c`` lane ``l`` at bits
+``8c + 4l`` (a 4-bit point). For a pilot cycle, with ``x`` the received
+equalizer symbols and ``p`` the expected pilot values:
+
+.. code-block:: text
+
+   u(c,l) = x(c,l) * conj(p(c,l))     u.re = x.re p.re + x.im p.im, u.im = x.im p.re - x.re p.im
+   A(c)   = u(c,0) + u(c,1)
+   mag(a, b) = 2 max(|a|, |b|) + min(|a|, |b|)
+   hit    = 8 * sum_c mag(A(c)) >= 7 * sum_{c,l} mag(u(c,l))   and   sum_{c,l} mag(u(c,l)) > 0
+
+``mag`` is a norm, so the sum of the terms bounds the correlation, and with
+the right entry every term of a carrier points the same way and the two sides
+are equal. The test adds the magnitudes of the four carriers' correlations,
+so it does not depend on the phases between the carriers.
+
+Pilot-position search
+~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer marks pilot cycles but not the frame, so the top searches for
+the position in the sequence. The search keeps the pointer ``ptr`` (the entry
+expected at the next pilot cycle), a generation count ``gen``, a hit count, a
+miss count and the states ``locked`` and ``anchored``. All are cleared by a
+reset of ``rst_n`` and held cleared while the control bit ``pilot_enable`` is
+0.
+
+- A valid pilot cycle at pair time ``t`` reads entry ``ptr`` from the pilot
+  store in cycle ``t`` and is tested against it. The test is tagged with the
+  current ``gen``, and ``ptr`` advances by one.
+- The result of that test takes effect at the end of cycle ``t + 4``. A
+  result whose tag differs from ``gen`` at that time is discarded.
+- Not locked: a hit increments the hit count, and the third hit in a row sets
+  ``locked`` and clears the miss count. A miss clears the hit count, advances
+  ``ptr`` by one more entry (the next hypothesis) and increments ``gen``.
+- Locked: a hit clears the miss count. A miss increments it, and the fourth
+  miss in a row clears ``locked``, ``anchored`` and the counts, advances
+  ``ptr`` by one more entry and increments ``gen``.
+
+A pilot cycle and a result in the same cycle advance ``ptr`` by both amounts.
+Each miss moves the hypothesis by exactly one entry, so the search visits
+every position. A stream that starts at entry ``e`` with the pointer at 0
+locks after ``e`` misses, or ``256 - (0 - e)`` misses when the pointer is
+ahead, plus three hits.
+
+Master and adjustment
+~~~~~~~~~~~~~~~~~~~~~
+
+The pilots whose pair time lies in block ``w`` form window ``w``. A pilot
+counts in it when its result is a hit that leaves ``locked`` set. For the
+counted pilots the top adds ``A(c)`` per carrier into ``S(c)`` (17 bits), and
+notes their number and whether any of them used entry 0 (the frame start).
+During block ``w + 1`` it forms, for the update into block ``w + 2``:
+
+.. code-block:: text
+
+   a(c)  = angle8(S(c))                       each carrier's pilot phase
+   e(c)  = a(c) - C_c(w)                      signed, against the center in block w
+   Ssum  = sum_c derot(S(c), O_c(w))          the pilots aligned to the master
+   N     = the neighbor slice's sum, or 0
+
+``C_c(w) = M(w) + O_c(w)``, with ``O_c(w)`` read from the link words of
+block ``w``. When no pilot counted in window ``w``, the master is kept,
+``M(w + 2) = M(w + 1)``, and every ``J`` is 0. Otherwise:
+
+- Acquisition (``anchored`` is 0): ``M(w + 2) = a(0)`` and
+  ``J_c(w + 1) = e(c)`` for every carrier, so each center restarts on its
+  own pilot phase. ``anchored`` is then set.
+- Tracking: ``M(w + 2) = angle8(Ssum + N)``. For each carrier,
+  ``q = floor((e(c) + 32) / 64)`` and ``r = e(c) - 64 q``. If ``|r| <= 16``
+  the carrier is in lock up to a quadrant and ``J_c(w + 1) = 64 q`` (0 when
+  there is no quadrant error). Otherwise the carrier has lost lock and
+  ``J_c(w + 1) = e(c)``, which restarts it on its pilot phase.
+- A carrier whose previous adjustment ``J_c(w)`` was not zero gets
+  ``J_c(w + 1) = 0``, because window ``w`` was measured before that
+  adjustment took effect.
+
+The adjustment fixes the absolute phase of each carrier, which blind search
+alone cannot, since 16QAM looks the same after a quarter turn. With
+``J_c(w + 1)`` applied, ``C_c(w + 2)`` lies within the last two steps of the
+pilot phase.
+
+The master, ``M(w + 2)``, and each carrier's ``J_c(w + 1)`` are sent to the
+partitions with ``mst_update``, which the top asserts once in every block,
+aligned with the last pair of block ``w + 1`` at the partition's input
+pins. A partition starts its block count from that pulse.
+
+Slice exchange
+~~~~~~~~~~~~~~
+
+When a pilot counted in window ``w``, the top presents one word on
+``slx_out`` in the cycle at pair time ``32(w + 1) + 16``. In every other
+cycle ``slx_out`` is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 43
+     - valid
+   * - 42
+     - frame start: entry 0 was among the counted pilots
+   * - 41:21
+     - ``Ssum`` imaginary part, signed
+   * - 20:0
+     - ``Ssum`` real part, signed
+
+``N`` is the last word with its valid bit set that arrives on ``slx_in`` in
+the cycles at pair times ``32(w + 1)`` to ``32(w + 1) + 19``. A neighbor on
+the same block timing lands in that range, and a misaligned one lands in it
+or is left out. When a word is taken and its frame bit differs from ours,
+the frame mismatch count rises by one (16 bits, saturating).
+
+Coefficient reload
+------------------
+
+The coefficient store holds 64 channel plans, two rows each. Row ``2p``
+holds carrier 0 in bits 31:0 and carrier 1 in bits 63:32, row ``2p + 1``
+carriers 2 and 3. A carrier's 32 bits are ``{hw.re, hw.im, he.re, he.im}``,
+8 bits each from the top. The control register's plan select and reload
+enable are sampled at pair time ``32(b - 1)``. If reload is enabled, the top
+reads that plan's two rows in block ``b - 1`` and loads each partition with
+its 32 bits (``cf_load``, ``cf_data``), and the taps are used for block
+``b``. If reload is disabled, the taps loaded are zero. So a plan switch takes
+effect at the next update but one, and it is atomic.
+
+A register-port write to the coefficient store is a read-modify-write of the
+row and waits for a cycle that the reload does not use. A write that is
+performed before a reload's read of that row is seen by it. A set is four
+writes, so an in-place rewrite of the active plan is not atomic: a reload
+between the writes loads a mixed set.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Macro
+     - Use
+   * - ``cpr_part``
+     - delay line
+     - ``fakeregfile_64x64``
+     - the cancelled pair and its evaluation center, from edge 5 to the
+       final derotation
+   * - ``cpr_part``
+     - history 0 to 3
+     - ``fakeregfile_32x46``
+     - per-phase distances, read back to leave the window
+   * - ``cpr_top``
+     - pilot store
+     - ``fakeram7_256x32``
+     - the pilot sequence
+   * - ``cpr_top``
+     - coefficient store
+     - ``fakeram7_128x64``
+     - 64 channel plans
+
+History memory ``m`` holds lane ``m / 2`` and the phases ``(m mod 2) P/2`` to
+``(m mod 2) P/2 + P/2 - 1``, ``P/2`` distances of ``W`` bits in one word:
+three of 15 bits at P = 6 (45 of 46 bits), four of 11 bits at P = 8, and two
+of 15 at P = 4. An elaboration check holds ``P/2 x W`` to 46 bits. All
+memories are clocked by ``clk`` on both ports and sit behind wrappers, each
+with its own behavioral model. Valid bits never pass through a memory.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 888.8 ps (1.125 GHz)
+     - everything but the register-port front end
+   * - ``rp_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the register-port front end
+
+``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port. Each
+is synchronized in the top with asynchronous assertion and synchronous
+release. Because ASAP7 scan flops have no asynchronous reset, the rest of the
+logic resets synchronously. The ``clk`` reset is pipelined to the partitions,
+which take it as a synchronous input.
+
+- A reset of ``rst_n`` alone clears the data path, the tracking state, the
+  search and the control register. Within four cycles of ``rst_n`` falling,
+  ``dm_valid`` is low, and it stays low until the first pair after the reset
+  comes out. Symbols that arrive during the reset are dropped. The pilot and
+  coefficient stores keep their contents. A register-port request made during
+  the reset is held and performed after it, because the port does not
+  acknowledge while the ``clk`` domain is in reset.
+- A reset of ``rp_rst_n`` alone clears the front end: ``rp_ack`` and
+  ``rp_rdata`` go low. The ``clk`` domain runs on. A transfer that was under
+  way may or may not have been performed, and the requester starts it again
+  once ``rp_ack`` is low.
+
+The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns). Clock gates are
+ICG cells behind a wrapper whose test enable is ``scan_en``. They gate the
+tap registers, the tap derotator, the pilot estimator and the configuration
+registers. The wrapper ORs the functional enable with the reset, so every
+gated register sees its synchronous reset, and every gated register has a
+reset value.
+
+Size
+----
+
+The planned size is 28,000 cells per partition and 12,000 for the top's own
+logic. The arithmetic of a partition at P = 6 is 80 multipliers (16 for
+cancellation, 48 in the test rotators, 8 in the final derotation and 8 in
+the tap derotator) and 24 squarers. The test-phase count is set after the
+first synthesis, within 4 to 8, to come nearest the planned size, and the
+figures are recorded in the run records.
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle. The four partitions stand in a row in
+carrier order, all in the same orientation, with channels of at most 12 um
+between them. Above them a north band holds the equalizer registers (each
+above its partition), the pilot estimator in the middle, both top memories,
+the slice-exchange registers at the west end and the register port and scan
+logic at the east end. The band's height is set by the 42 um pilot store. A
+south strip of at most 12 um holds the demapper registers, and each channel
+holds its exchange registers in a fence.
+
+A partition starts at 52% utilization. Its north third holds the input and
+cancellation logic next to the neighbor pins. The memories stand on the west
+and east edges in the south two thirds, flush with the edge and with their
+pins facing the logic. The window, argmin and derotation sit between them,
+and the outputs leave south. The outline is derived from the synthesized
+cell and macro area, as recorded in the run records.
+
+Timing
+------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, and
+hold at SS and FF with 8 ps. LVT is the main flavor, and SLVT stays at or
+under 25% of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+     - Inside the block
+   * - equalizer input
+     - 400 ps
+     - register at the pin
+   * - demapper output
+     - 360 ps
+     - register at the pin
+   * - slice exchange, each way
+     - 578 ps
+     - register at the pin, 284 ps left after uncertainty
+   * - register port, each way
+     - 5 ns
+     - register at the pin
+   * - partition ports
+     - 30% of the period (267 ps)
+     - registered on one side of the boundary
+
+Port budgets count from the mean clock arrival at the port registers, as the
+neighboring slice block, a copy of this one, has the same insertion delay.
+The slice exchange registers are therefore timed from their own clock
+arrival, which the sign-off clock check holds within 30 ps of the mean; the
+insertion delay of the tree is not taken out of the 284 ps.
+
+Register port
+-------------
+
+The port is a four-phase handshake. The requester raises ``rp_req`` with
+``rp_we``, ``rp_addr`` and ``rp_wdata`` stable, the block raises ``rp_ack``
+once the access is done (with ``rp_rdata`` for a read), the requester lowers
+``rp_req`` and the block lowers ``rp_ack``. The front end captures the request
+on ``rp_clk``, the core performs it on ``clk`` behind a two-flop
+synchronizer, and the acknowledge returns through a two-flop synchronizer on
+``rp_clk``. The register map, the transfer time and the outcome of each
+collision are in the interface document.

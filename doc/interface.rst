@@ -126,7 +126,7 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - ``clk``
+     - ``clk``, ``rp_clk``
      - east
      - scan shift enable; also the clock gates' test enable
    * - ``scan_mode``
@@ -394,7 +394,9 @@ Requests that meet
      - The pilot test reads the store in every cycle in which the equalizer
        register holds a valid pilot. The port access waits for the first
        cycle that does not, so during a burst of back-to-back pilots it
-       waits until the burst ends. It is then performed in that cycle.
+       waits until the burst ends. The wait lasts as long as the burst,
+       which only the equalizer's longest run of pilot cycles limits. The
+       access is then performed in that cycle.
    * - Port access to the coefficient store against a reload
      - The reload reads two rows early in each block and has priority. A
        port access waits for a free cycle. A write is a read-modify-write of

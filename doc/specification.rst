@@ -205,15 +205,16 @@ Window and argmin
 The score of symbol ``n`` for phase ``k`` is the sum of ``d_k`` over the 33
 symbols ``n - 16`` to ``n + 16``. Symbols before pair time 0 count as 0. The
 chosen phase ``k*(n)`` is the lowest ``k`` with the smallest score. The sum
-for lane 0 of pair ``t`` spans pairs ``t - 8`` to ``t + 8``; lane 1 spans
-lane 1 of ``t - 8`` to lane 0 of ``t + 9``.
+for lane 0 of pair ``t`` spans lane 0 of pair ``t - 8`` to lane 0 of pair
+``t + 8``, and the sum for lane 1 spans lane 1 of ``t - 8`` to lane 1 of
+``t + 8``.
 
 The sums are kept as running sums. Each cycle the distances of the pair that
-enters the window are added, and those of the pair that leaves it are read
-back from the history memories and subtracted. For lane 0 the leaving
-distances were written 17 cycles earlier, for lane 1 16 cycles earlier. A
-fill count, cleared by reset, masks each history read until that read's age
-has been written since reset, because the memories hold unknown data after
+enter the window are added, and those that leave it are read back from the
+history memories and subtracted. The leaving distances were written 16 or 17
+cycles earlier, depending on the lane and the sum. A fill count, cleared by
+reset, masks each history read until that read's age has been written since
+reset, because the memories hold unknown data after
 power-up.
 
 Unwrap, final derotation and decision
@@ -344,8 +345,14 @@ model confirms the limit with ramps of 4.5 and 6 units per block.
 Inside a block the test grid is fixed, so a symbol near a block edge whose
 window reaches into the neighboring block is scored on two grids. Near an
 update such a symbol can be derotated up to the step size off the ideal
-phase. This loss is accepted, and the model reports the error against the
-position in the block.
+phase. This loss is accepted. At a ramp of 4.5 units a block the model
+measures a mean error of 0.6 units in the middle of the block (pairs 8 to 23)
+and up to 3.9 units at its edges.
+
+A gap inside the deciding window drops that block's step, so a stream with a
+one-cycle gap every 17 cycles or less takes no steps at all. Such a stream
+keeps its phase only where the phase is static or a pilot restarts the
+carrier.
 
 Pilots and the master
 ---------------------
@@ -378,7 +385,7 @@ the position in the sequence. The search keeps the pointer ``ptr`` (the entry
 expected at the next pilot cycle), a generation count ``gen``, a hit count, a
 miss count and the states ``locked`` and ``anchored``. All are cleared by a
 reset of ``rst_n`` and held cleared while the control bit ``pilot_enable`` is
-0.
+0, and tests in flight are then dropped.
 
 - A valid pilot cycle at pair time ``t`` reads entry ``ptr`` from the pilot
   store in cycle ``t`` and is tested against it. The test is tagged with the
@@ -389,14 +396,14 @@ reset of ``rst_n`` and held cleared while the control bit ``pilot_enable`` is
   ``locked`` and clears the miss count. A miss clears the hit count, advances
   ``ptr`` by one more entry (the next hypothesis) and increments ``gen``.
 - Locked: a hit clears the miss count. A miss increments it, and the fourth
-  miss in a row clears ``locked``, ``anchored`` and the counts, advances
-  ``ptr`` by one more entry and increments ``gen``.
+  miss in a row clears ``locked``, ``anchored`` and the counts and
+  increments ``gen``. The pointer keeps its hypothesis, so a short run of
+  corrupted pilots costs three hits to lock again, not a full search.
 
 A pilot cycle and a result in the same cycle advance ``ptr`` by both amounts.
 Each miss moves the hypothesis by exactly one entry, so the search visits
-every position. A stream that starts at entry ``e`` with the pointer at 0
-locks after ``e`` misses, or ``256 - (0 - e)`` misses when the pointer is
-ahead, plus three hits.
+every position. A stream whose next pilot is entry ``e``, met with the
+pointer at ``p``, locks after ``(e - p) mod 256`` misses and three hits.
 
 Master and adjustment
 ~~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +422,8 @@ During block ``w + 1`` it forms, for the update into block ``w + 2``:
    N     = the neighbor slice's sum, or 0
 
 ``C_c(w) = M(w) + O_c(w)``, with ``O_c(w)`` read from the link words of
-block ``w``. When no pilot counted in window ``w``, the master is kept,
+block ``w``. The update is formed with ``anchored`` as it stands at pair time
+``32(w + 1) + 19``. When no pilot counted in window ``w``, the master is kept,
 ``M(w + 2) = M(w + 1)``, and every ``J`` is 0. Otherwise:
 
 - Acquisition (``anchored`` is 0): ``M(w + 2) = a(0)`` and
@@ -427,18 +435,28 @@ block ``w``. When no pilot counted in window ``w``, the master is kept,
   there is no quadrant error). Otherwise the carrier has lost lock and
   ``J_c(w + 1) = e(c)``, which restarts it on its pilot phase.
 - A carrier whose previous adjustment ``J_c(w)`` was not zero gets
-  ``J_c(w + 1) = 0``, because window ``w`` was measured before that
-  adjustment took effect.
+  ``J_c(w + 1) = 0``, at acquisition as in tracking, because window ``w``
+  was measured before that adjustment took effect.
 
 The adjustment fixes the absolute phase of each carrier, which blind search
-alone cannot, since 16QAM looks the same after a quarter turn. With
+alone cannot, since 16QAM looks the same after a quarter turn. Pilot cycles
+may come back to back or far apart. Between pilots the tracker holds its
+master and the carriers track on their own, and the cases use spacings of up
+to 16 blocks. With
 ``J_c(w + 1)`` applied, ``C_c(w + 2)`` lies within the last two steps of the
 pilot phase.
+
+Before acquisition the quadrant of each carrier is arbitrary, so with
+crosstalk the taps are rotated by a wrong quarter turn until one block after
+the acquisition. In the model's reset case one carrier settled 12 units off
+after acquisition, drifted to 26 units and made 124 wrong decisions over
+three blocks, until a pilot window restarted it. This settling is accepted.
 
 The master, ``M(w + 2)``, and each carrier's ``J_c(w + 1)`` are sent to the
 partitions with ``mst_update``, which the top asserts once in every block,
 aligned with the last pair of block ``w + 1`` at the partition's input
-pins. A partition starts its block count from that pulse.
+pins. A partition counts its blocks from its own reset, so the pulse falls in
+the last cycle of each of its blocks.
 
 Slice exchange
 ~~~~~~~~~~~~~~
@@ -463,9 +481,11 @@ cycle ``slx_out`` is zero.
 
 ``N`` is the last word with its valid bit set that arrives on ``slx_in`` in
 the cycles at pair times ``32(w + 1)`` to ``32(w + 1) + 19``. A neighbor on
-the same block timing lands in that range, and a misaligned one lands in it
-or is left out. When a word is taken and its frame bit differs from ours,
-the frame mismatch count rises by one (16 bits, saturating).
+the same block timing lands in that range. A misaligned one lands in the
+range of this window or of the next, or is left out, and the frame mismatch
+count shows it when entry 0 falls in the window. When a word is taken and its frame bit differs from ours,
+the frame mismatch count rises by one (16 bits, saturating). Our frame bit is
+0 for a window in which no pilot counted, and the comparison is still made.
 
 Coefficient reload
 ------------------
@@ -550,6 +570,9 @@ which take it as a synchronous input.
   coefficient stores keep their contents. A register-port request made during
   the reset is held and performed after it, because the port does not
   acknowledge while the ``clk`` domain is in reset.
+- Each clock must run while its reset is low, for at least four cycles of
+  that clock, because the logic behind the synchronizers resets
+  synchronously.
 - A reset of ``rp_rst_n`` alone clears the front end: ``rp_ack`` and
   ``rp_rdata`` go low. The ``clk`` domain runs on. A transfer that was under
   way may or may not have been performed, and the requester starts it again
@@ -621,11 +644,13 @@ under 25% of cells.
      - 30% of the period (267 ps)
      - registered on one side of the boundary
 
-Port budgets count from the mean clock arrival at the port registers, as the
-neighboring slice block, a copy of this one, has the same insertion delay.
-The slice exchange registers are therefore timed from their own clock
-arrival, which the sign-off clock check holds within 30 ps of the mean; the
-insertion delay of the tree is not taken out of the 284 ps.
+Port budgets count from the mean clock arrival at the port registers,
+because the chip clocks the adjacent slice block's port registers with the
+same insertion delay as ours. The 578 ps outside covers that block's port
+logic and the wire across the DSP array. The slice exchange registers are
+timed from their own clock arrival, which the sign-off clock check holds
+within 30 ps of the mean, so the insertion delay of the tree is not taken
+out of the 284 ps.
 
 Register port
 -------------

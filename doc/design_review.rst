@@ -1,0 +1,222 @@
+Moonwort-CPR design review
+==========================
+
+The plan for Moonwort-CPR was reviewed before any design work started, from
+the requirements and the plan alone. The review worked concrete cases
+through it step by step (the tracking
+loop under ramps and gaps, the pilot search, the register-port traffic of the
+power virus, the history packing, the port budgets and the bump model) and
+reported only faults that they could show with a failing case. The plan was
+then corrected as stated below, and no requirement was eased. Findings R1 to
+R13 come from that review, and S1 to S5 from a second reading of the
+corrected plan.
+
+A finding is serious where the planned design would miss a requirement or
+lose a carrier, and minor where it costs a little performance or leaves a
+figure uncertain. A finding rated none was rejected, with the reason given.
+
+The last column names the checks that cover each case. Model studies are in
+``model/studies.py``, and a bench run is named by its ``+test`` plusarg.
+Results are kept in the run records and the sign-off reports.
+
+Phases are in units of 2 pi / 256, ``P`` is the number of test phases and
+``b`` a block of 32 pairs, as in the *Moonwort-CPR specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With 16-cycle blocks, the step of a block was known only after the
+       next boundary, so even and odd blocks formed two interleaved loops. A
+       ramp of 3 units a block lost lock, and in the model the error reached
+       104 units in 200 blocks. The window of the deciding pair also crossed
+       the block edge.
+     - serious
+     - Blocks of 32 cycles. The deciding pair is ``32b + 12``, its window
+       lies inside the block and its step is known before the first rotation
+       of the next block, so the loop delay is exactly one block. The
+       frequency limit is derived from that delay.
+     - Model study of ramps at 4.5 and 6 units a block. Bench run ``ramps``.
+   * - R2
+     - Between sparse pilots the offsets already follow the drift common to
+       all carriers, and a new master added that drift a second time. In the
+       worked case the center landed 11 units past the carrier phase, outside
+       the search range of plus or minus 5.
+     - serious
+     - The master change is taken out of the offset,
+       ``O(b + 1) = O(b) + step(b) + M(b) - M(b + 1) + J(b)``, with the base
+       formed before the boundary so that the closing path stays one 8-bit
+       add. The offset is zero after reset. The plan also zeroed it on loss
+       of lock, which S3 replaced.
+     - Model study of continuity at master updates. Bench run ``ramps``.
+   * - R3
+     - The equalizer marks pilot cycles but not the frame. After power-up,
+       or a reset of ``rst_n`` alone, the pilot index is off by an unknown
+       amount and the master stays wrong.
+     - serious
+     - A serial search over the sequence positions tests one hypothesis per
+       pilot by correlation magnitude. Three hits in a row lock it and four
+       misses lose it. No master is issued before lock, and a reset of
+       ``rst_n`` starts the search again. The frame-start bit on the slice
+       exchange is compared with the neighbor's, and mismatches are counted.
+     - Model study of mid-frame acquisition. Bench runs ``midframe``,
+       ``midframe_restart``, ``reset_clk`` and ``slx_misaligned``.
+   * - R4
+     - The power virus asked the register port to rewrite a tap set at every
+       update. A transfer takes several ``rp_clk`` periods (the plan counted
+       80 ns) and a set is four writes, while an update came every 14 ns, or
+       28 ns after R1. Reloading an unchanged set would also toggle nothing.
+     - serious
+     - The design reloads the active plan from the coefficient store at
+       every update. The virus fills all 64 plans with random sets
+       beforehand, switches plans as fast as the port allows while it
+       rewrites idle ones, and gives each carrier its own ramp so that the
+       derotated taps change at every update. A plan switch is atomic, and
+       the interface document states that an in-place rewrite of the active
+       plan is not.
+     - Bench run ``virus``, which prints the completed transfers per update.
+       Bench runs ``reload`` and ``regport``.
+   * - R5
+     - At ``P = 8`` the history must take 2 lanes x 8 phases x 15 bits =
+       240 bits a cycle, and the four memories hold only 4 x 46 = 184.
+     - serious
+     - The distance width is ``min(15, 46 / (P/2))`` bits, saturated, in the
+       RTL and the model alike. That gives 15 bits at ``P = 6`` and 11 at
+       ``P = 8``.
+     - Elaboration check on the history packing. Trial synthesis at
+       ``P = 6`` and ``P = 4``.
+   * - R6
+     - No test step is zero, so a window with no valid symbol still chose a
+       fixed step every block. After a gap of about 200 cycles a carrier sat
+       a quarter turn off and stayed there.
+     - serious
+     - Each pair carries its valid bit, and an invalid symbol adds zero to
+       every phase. The step is dropped unless the deciding window is fully
+       valid (see S4), and the master is held through blocks without a
+       pilot.
+     - Model study of gaps. Bench run ``gaps``.
+   * - R7
+     - Reset is synchronous, because ASAP7 scan flops have no asynchronous
+       reset, and a closed clock gate hides it. Configuration, taps and
+       estimator state would stay unknown, and an unknown value that enters
+       a running window sum never leaves it.
+     - serious
+     - The clock-gate wrapper ORs the enable with the reset, every gated
+       register has a reset value, and the window inputs are qualified by
+       the valid bit, which is reset.
+     - Four-state reset run. Bench run ``reset_clk``, with a read-back in
+       the first access after the reset.
+   * - R8
+     - The plan put each rail on its own 50 um array, staggered by 25 um.
+       Bumps of opposite rails then sit 35 um apart and the model holds
+       twice the real bump count, so the analysis reads about half the true
+       drop.
+     - serious
+     - One array on a 50 um pitch with VDD and VSS alternating as a
+       checkerboard. Each bump is modeled as a 16 um pad of source points on
+       its net's M9 straps, at the worse of two alignments. The IR budget is
+       split as 0.4% in the partition and 2.0% in the top at the virus
+       power.
+     - IR check of the top with both bump alignments.
+   * - R9
+     - With 30% of the period outside the partition, the path from the link
+       pins through a cancellation product had about 535 ps left. An 8 x 8
+       complex product needs 600 to 690 ps at SS within the SLVT share.
+     - serious
+     - The neighbor pair is registered at the link pins (edge 3), the
+       products at edge 4 and the sum at edge 5. The decision moved into the
+       top's strip register, so the latency stays at 24 cycles (see the
+       *Moonwort-CPR specification*, Latency).
+     - Placement report of the partition from ``nbw_in`` and ``nbe_in``
+       (run record).
+   * - R10
+     - The window of a symbol near a block edge reaches into the next block,
+       which was searched on another test grid. Near an update such a symbol
+       can be derotated 3 units off instead of 1.
+     - minor
+     - None. The loss is accepted. Blocks of 32 cycles make it half as
+       frequent, and the model reports the error against the position in
+       the block.
+     - Model study of window loss at block edges.
+   * - R11
+     - With one fill threshold for history reads of age 16 and 17 cycles, a
+       lane-1 sum kept a stale distance after a reset.
+     - minor
+     - The fill mask is kept per read age.
+     - Bench run ``reset_clk``, with traffic from the first cycle after the
+       reset.
+   * - R12
+     - Back-to-back pilots read the pilot store in every cycle, so a port
+       access to it waits for the whole burst.
+     - minor
+     - None in the design. The interface document states the wait and its
+       outcome.
+     - Bench run ``pilot_burst``, with the acknowledge after the burst.
+   * - R13
+     - The planned arithmetic (80 multipliers and 24 squarers at ``P = 6``)
+       comes to 33,000 to 37,000 cells against the estimate of 28,000, while
+       the area per cell assumed for the outline is high. The first-cut
+       outline was right only by chance.
+     - minor
+     - The outline is derived from the synthesized area at 52% utilization,
+       and ``P`` is set after trial synthesis to come nearest the planned
+       size.
+     - Trial synthesis at ``P = 6`` and ``P = 4`` (run record).
+   * - S1
+     - The plan summed the pilot correlation over the four carriers before
+       taking its magnitude. With carrier phases of 0, 128, 0 and 128 the
+       carriers give +2, -2, +2 and -2, the sum cancels, no pilot is a hit,
+       and masters are never issued.
+     - serious
+     - Each carrier's correlation is kept apart. The hit test adds the
+       magnitudes of the four, and the master is the angle of their sum
+       after each is derotated by its own carrier's tracked offset. At
+       acquisition the master is the pilot angle of carrier 0.
+     - Model study of the S1 case. Bench run ``quadrant``.
+   * - S2
+     - Nothing in the plan settled the quarter-turn ambiguity of a single
+       carrier, which blind search cannot see in 16QAM. A carrier at
+       master + 60 settles at offset -4 and stays 90 degrees off.
+     - serious
+     - Each carrier gets an adjustment ``J`` from its own pilot angle. At
+       acquisition it puts the carrier's center on that angle, and a later
+       pilot window that shows a quadrant error corrects the center by a
+       multiple of 64 units.
+     - Model study of the S2 case. Bench run ``quadrant``.
+   * - S3
+     - A carrier with a steady residual frequency offset walks its offset
+       until it crosses the lock bound. The bound then sets the offset to
+       zero although the carrier was tracked correctly, and the center jumps
+       off the carrier phase.
+     - serious
+     - There is no lock bound, and the offset wraps freely. Loss of lock is
+       detected per carrier from its pilot phase error, and such a carrier
+       restarts on its pilot phase.
+     - Model study of the S3 case. Bench run ``ramps``.
+   * - S4
+     - When the deciding window held a gap, the plan skipped the whole
+       offset update. At a master change the offset then kept its value
+       while the master moved, and the center jumped by the master step.
+     - serious
+     - A window that is not fully valid drops only the chosen step. The
+       master term and the adjustment are still applied.
+     - Model study of the S4 case. Bench run ``gaps``.
+   * - S5
+     - The output budget of the slice exchange (284 ps inside, after 578 ps
+       outside and the setup uncertainty) seems to leave out the insertion
+       delay of the balanced clock tree.
+     - none
+     - Rejected. Port budgets count from the mean clock arrival at the port
+       registers, because the adjacent slice block is a copy of this one
+       with the same insertion delay. The insertion delay is therefore not
+       taken out of the 284 ps. The sign-off clock check holds the port
+       registers within 30 ps of the mean arrival, and the slack check times
+       the 578 ps from that arrival. The *Moonwort-CPR specification* states
+       this under Timing.
+     - Sign-off timing and clock checks on the top. Flat timing script.

@@ -1,0 +1,28 @@
+// Behavioral model of the 64x64 two-port register file
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic [5:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // A mask bit of 1 writes that bit, 0 keeps it
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read data is registered and held while the read is disabled
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

@@ -418,7 +418,7 @@ During block ``w + 1`` it forms, for the update into block ``w + 2``:
 
    a(c)  = angle8(S(c))                       each carrier's pilot phase
    e(c)  = a(c) - C_c(w)                      signed, against the center in block w
-   Ssum  = sum_c derot(S(c), O_c(w))          the pilots aligned to the master
+   Ssum  = sum_c derot(S(c), O_c(w) - O_0(w)) the pilots aligned to carrier 0
    N     = the neighbor slice's sum, or 0
 
 ``C_c(w) = M(w) + O_c(w)``, with ``O_c(w)`` read from the link words of
@@ -429,7 +429,11 @@ block ``w``. The update is formed with ``anchored`` as it stands at pair time
 - Acquisition (``anchored`` is 0): ``M(w + 2) = a(0)`` and
   ``J_c(w + 1) = e(c)`` for every carrier, so each center restarts on its
   own pilot phase. ``anchored`` is then set.
-- Tracking: ``M(w + 2) = angle8(Ssum + N)``. For each carrier,
+- Tracking: ``M(w + 2) = angle8(Ssum + N)``. Each carrier's sum is turned by
+  its tracked phase difference to carrier 0 before the sums are added, so
+  the master follows carrier 0's pilot phase, averaged over the four
+  carriers and the neighbor slice, whatever the phases between the
+  carriers. For each carrier,
   ``q = floor((e(c) + 32) / 64)`` and ``r = e(c) - 64 q``. If ``|r| <= 16``
   the carrier is in lock up to a quadrant and ``J_c(w + 1) = 64 q`` (0 when
   there is no quadrant error). Otherwise the carrier has lost lock and

@@ -434,7 +434,8 @@ class _Run:
         re = im = 0
         for c in range(CARRIERS):
             sr, si = state["sum"][c]
-            dr, di = derot(sr, si, self.offset[window][c])
+            # aligned to carrier 0 by the tracked phase differences
+            dr, di = derot(sr, si, (self.offset[window][c] - self.offset[window][0]) & 255)
             re += dr
             im += di
         return re, im

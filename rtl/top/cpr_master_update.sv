@@ -1,8 +1,8 @@
 // Master phase and carrier adjustments
 //
 // In block w+1 we turn the pilot sums of window w into the update for block
-// w+2. Slots 3 to 9 derotate each sum S(c) by its carrier's offset O_c(w) and
-// add them into Ssum, while the CORDIC pipeline takes the angle a(c) of each
+// w+2. Slots 3 to 9 derotate each sum S(c) by its carrier's offset relative
+// to carrier 0, O_c(w) - O_0(w), and add them into Ssum, while the CORDIC pipeline takes the angle a(c) of each
 // sum and we keep e(c) = a(c) - C_c(w) by slot 18. In slot 19 Ssum plus the
 // neighbor's sum goes into the CORDIC and the search state fixes acquisition or
 // tracking. Slot 30 loads the master and adjustments that the partitions take
@@ -43,6 +43,7 @@ module cpr_master_update (
   logic master_clk;
 
   logic [3:0][7:0] offset_q;
+  logic [7:0] relative_offset;
   logic [7:0]      master_previous;
   logic [1:0]      lookup_carrier;
   logic [1:0]      carrier;
@@ -102,6 +103,9 @@ module cpr_master_update (
   // Derotation of carrier c: lookup in slot 3 + c, product parts in 4 + c,
   // sum and rounding in 5 + c, into Ssum in 6 + c
   assign lookup_carrier = slot[1:0] + 2'd1;
+
+  // Each carrier is aligned to carrier 0 by its tracked phase difference
+  assign relative_offset = offset_q[lookup_carrier] - offset_q[0];
   assign carrier = slot[1:0];
 
   always_ff @(posedge update_clk) begin
@@ -109,8 +113,8 @@ module cpr_master_update (
       trig_cos <= '0;
       trig_sin <= '0;
     end else begin
-      trig_cos <= cpr_trig_pkg::cos127(offset_q[lookup_carrier]);
-      trig_sin <= cpr_trig_pkg::sin127(offset_q[lookup_carrier]);
+      trig_cos <= cpr_trig_pkg::cos127(relative_offset);
+      trig_sin <= cpr_trig_pkg::sin127(relative_offset);
     end
   end
 

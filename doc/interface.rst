@@ -181,9 +181,9 @@ in the cycle at pair time ``32(w + 1) + 16``:
    * - 20:0
      - pilot sum, real part, signed
 
-A word on ``slx_in`` is taken if its valid bit is set and it arrives in the
-cycles at pair times ``32(w + 1)`` to ``32(w + 1) + 19``; the last such word
-counts. ``slx_in`` may be absent (all zero) or misaligned.
+A word on ``slx_in`` is taken if its valid bit is set and it is presented
+together with pairs ``32(w + 1)`` to ``32(w + 1) + 19`` on ``eq_data``; the
+last such word counts. ``slx_in`` may be absent (all zero) or misaligned.
 
 Partition ports
 ---------------
@@ -310,19 +310,24 @@ The port is a four-phase handshake on ``rp_clk``:
 2. The front end captures the request at the next rising edge of ``rp_clk``.
    Two ``clk`` flops later the core sees it, waits for a free cycle of the
    addressed resource and performs the access.
-3. The acknowledge passes two ``rp_clk`` flops and ``rp_ack`` rises. After a
-   read, ``rp_rdata`` holds the data while ``rp_ack`` is high.
+3. The acknowledge passes a two-flop synchronizer clocked on the falling
+   edge of ``rp_clk``, and the next rising edge raises ``rp_ack`` and loads
+   ``rp_rdata`` together. After a read, ``rp_rdata`` holds the data while
+   ``rp_ack`` is high.
 4. The requester lowers ``rp_req``. The core sees it two ``clk`` flops after
    the next ``rp_clk`` edge, and ``rp_ack`` falls two ``rp_clk`` edges later.
 
-With the port idle and no wait for the resource, ``rp_ack`` rises on the
+With the port idle, no wait for the resource and the ``clk`` domain
+finishing the access within half an ``rp_clk`` period, ``rp_ack`` rises on the
 third ``rp_clk`` edge after ``rp_req`` rises and falls on the third edge after
 it falls. A transfer in which the requester answers within one ``rp_clk``
 period therefore takes about six ``rp_clk`` periods (60 ns).
 
 While the ``clk`` domain is in reset the core acknowledges nothing, and a
-request waits until the reset ends. While ``rp_rst_n`` is low, ``rp_ack`` and
-``rp_rdata`` are zero.
+request waits until the reset ends. From the first rising edge of ``rp_clk``
+after ``rp_rst_n`` falls, ``rp_ack`` and ``rp_rdata`` are zero, and a request
+raised after the reset ends is taken two edges later, once the reset
+synchronizer has released.
 
 Register map
 ~~~~~~~~~~~~

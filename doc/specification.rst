@@ -385,7 +385,8 @@ the position in the sequence. The search keeps the pointer ``ptr`` (the entry
 expected at the next pilot cycle), a generation count ``gen``, a hit count, a
 miss count and the states ``locked`` and ``anchored``. All are cleared by a
 reset of ``rst_n`` and held cleared while the control bit ``pilot_enable`` is
-0, and tests in flight are then dropped.
+0. The bit is sampled at pair time ``32b`` for block ``b``. In a block where
+it is 0 no test is launched and results in flight are discarded.
 
 - A valid pilot cycle at pair time ``t`` reads entry ``ptr`` from the pilot
   store in cycle ``t`` and is tested against it. The test is tagged with the
@@ -423,7 +424,8 @@ During block ``w + 1`` it forms, for the update into block ``w + 2``:
 
 ``C_c(w) = M(w) + O_c(w)``, with ``O_c(w)`` read from the link words of
 block ``w``. The update is formed with ``anchored`` as it stands at pair time
-``32(w + 1) + 19``. When no pilot counted in window ``w``, the master is kept,
+``32(w + 1) + 19``, and an acquisition sets ``anchored`` even if a loss of
+lock clears it in that same cycle. When no pilot counted in window ``w``, the master is kept,
 ``M(w + 2) = M(w + 1)``, and every ``J`` is 0. Otherwise:
 
 - Acquisition (``anchored`` is 0): ``M(w + 2) = a(0)`` and
@@ -483,13 +485,15 @@ cycle ``slx_out`` is zero.
    * - 20:0
      - ``Ssum`` real part, signed
 
-``N`` is the last word with its valid bit set that arrives on ``slx_in`` in
-the cycles at pair times ``32(w + 1)`` to ``32(w + 1) + 19``. A neighbor on
+``N`` is the last word with its valid bit set that is presented on
+``slx_in`` together with pairs ``32(w + 1)`` to ``32(w + 1) + 19`` on
+``eq_data``. A neighbor on
 the same block timing lands in that range. A misaligned one lands in the
 range of this window or of the next, or is left out, and the frame mismatch
 count shows it when entry 0 falls in the window. When a word is taken and its frame bit differs from ours,
-the frame mismatch count rises by one (16 bits, saturating). Our frame bit is
-0 for a window in which no pilot counted, and the comparison is still made.
+the frame mismatch count rises by one (16 bits, saturating). The comparison is made at
+most once a window, on the word taken as ``N``. Our frame bit is 0 for a
+window in which no pilot counted, and the comparison is still made.
 
 Coefficient reload
 ------------------

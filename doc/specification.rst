@@ -183,8 +183,8 @@ Blind phase search
 
 The design has ``P`` test phases (the RTL parameter ``TEST_PHASES``, even,
 from 4 to 8; the chosen value is given under Size). The steps are
-``s_k = 2k - (P - 1)`` for ``k = 0 .. P - 1``, so {-5, -3, -1, 1, 3, 5} at
-P = 6. The center of block ``b`` is ``C(b) = M(b) + O(b)``, where ``M(b)`` is
+``s_k = 2k - (P - 1)`` for ``k = 0 .. P - 1``, so {-7, -5, -3, -1, 1, 3, 5,
+7} at P = 8. The center of block ``b`` is ``C(b) = M(b) + O(b)``, where ``M(b)`` is
 the master and ``O(b)`` the carrier's offset in that block. Every symbol of
 the block is derotated by each test phase:
 
@@ -332,22 +332,22 @@ no lock bound on it. Loss of lock is detected from pilots instead.
 Frequency limit
 ~~~~~~~~~~~~~~~
 
-The center moves by one step per block, at most ``P - 1`` units, which is 5
-units at P = 6. With a residual frequency offset of ``r`` units per block the
+The center moves by one step per block, at most ``P - 1`` units, which is 7
+units at P = 8. With a residual frequency offset of ``r`` units per block the
 deciding pair sees a phase error close to ``r``, since the loop delay is one
 block, and the nearest step follows it while ``|r|`` does not exceed the
-largest step. The tracker's limit is therefore 5 units per block of 64
-symbols, which is 2 pi x 5 / (256 x 64) = 1.92 mrad per symbol of the slice.
-A ramp of 6 units per block leaves the search range and the carrier slips by
-a quadrant within a few tens of blocks unless a pilot restores it. The
-model confirms the limit with ramps of 4.5 and 6 units per block.
+largest step, from a small starting error. The tracker's limit is therefore
+7 units per block of 64 symbols, which is 2 pi x 7 / (256 x 64) = 2.68 mrad per
+symbol of the slice. A ramp of 8 units per block leaves the search range and
+the carrier slips by a quadrant within a few blocks unless a pilot restores
+it. The model confirms the limit with ramps of 6.5 and 8 units per block.
 
 Inside a block the test grid is fixed, so a symbol near a block edge whose
 window reaches into the neighboring block is scored on two grids. Near an
 update such a symbol can be derotated up to the step size off the ideal
-phase. This loss is accepted. At a ramp of 4.5 units a block the model
-measures a mean error of 0.6 units in the middle of the block (pairs 8 to 23)
-and up to 3.9 units at its edges.
+phase. This loss is accepted. At a ramp of 6.5 units a block the model
+measures a mean error of 0.65 units in the middle of the block (pairs 8 to
+23) and up to 4.9 units at its edges.
 
 A gap inside the deciding window drops that block's step, so a stream with a
 one-cycle gap every 17 cycles or less takes no steps at all. Such a stream
@@ -600,9 +600,13 @@ Size
 The planned size is 28,000 cells per partition and 12,000 for the top's own
 logic. The arithmetic of a partition at P = 6 is 80 multipliers (16 for
 cancellation, 48 in the test rotators, 8 in the final derotation and 8 in
-the tap derotator) and 24 squarers. The test-phase count is set after the
-first synthesis, within 4 to 8, to come nearest the planned size, and the
-figures are recorded in the run records.
+the tap derotator) and 24 squarers. The first synthesis at 888.8 ps gave
+17,505 cells at P = 4, 22,680 at P = 6 and 27,015 at P = 8, so the design
+uses P = 8, which comes nearest the planned size. That is 96 multipliers and
+32 squarers, and the history words carry four distances of 11 bits. The top's
+own logic came to about 17,100 cells in its first synthesis, over the plan,
+mainly because the angle computation is pipelined over ten stages to finish
+between the neighbor's last word and the master load.
 
 Floorplan
 ---------

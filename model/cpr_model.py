@@ -150,7 +150,7 @@ class ModelError(Exception):
 class CprModel:
     """The block with its pilot and coefficient stores, which keep their contents between runs."""
 
-    def __init__(self, phases=6):
+    def __init__(self, phases=8):
         if phases not in (4, 6, 8):
             raise ValueError(f"test phases must be 4, 6 or 8, not {phases}")
         self.phases = phases

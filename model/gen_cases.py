@@ -695,7 +695,7 @@ def check_all(phases, outdir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("outdir", help="folder that receives one folder per case")
-    parser.add_argument("--phases", type=int, default=6, help="test phases (4, 6 or 8)")
+    parser.add_argument("--phases", type=int, default=8, help="test phases (4, 6 or 8)")
     parser.add_argument("--check", action="store_true", help="only check the cases already in outdir")
     args = parser.parse_args()
 

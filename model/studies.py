@@ -397,7 +397,7 @@ def lock_loss(phases, store):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--phases", type=int, default=6, help="test phases (4, 6 or 8)")
+    parser.add_argument("--phases", type=int, default=8, help="test phases (4, 6 or 8)")
     args = parser.parse_args()
     store = random_pilot_store(3)
     print(f"test phases {args.phases}")

@@ -1,6 +1,6 @@
 // Lowest phase with the smallest score: pairs at edge 19, the rest at edge 20
 module cpr_argmin #(
-  parameter  int TEST_PHASES = 6,
+  parameter  int TEST_PHASES = 8,
   localparam int SCORE_WIDTH = cpr_part_pkg::score_width(TEST_PHASES),
   localparam int INDEX_WIDTH = cpr_part_pkg::index_width(TEST_PHASES)
 ) (

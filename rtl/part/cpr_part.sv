@@ -4,7 +4,7 @@
 // best phase of each symbol derotates the delayed pair for the decision, and
 // the deciding pair of each block moves the offset for the next one.
 module cpr_part #(
-  parameter int TEST_PHASES = 6
+  parameter int TEST_PHASES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

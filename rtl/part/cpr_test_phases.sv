@@ -1,6 +1,6 @@
 // Center and test-phase sine and cosine for the block, shared by both lanes
 module cpr_test_phases #(
-  parameter int TEST_PHASES = 6
+  parameter int TEST_PHASES = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -4,7 +4,7 @@
 // O(b) + M(b) - M(b + 1) + J(b). Position 1 closes the loop with one 8-bit add,
 // and position 2 forms the next center M(b + 1) + O(b + 1) for the test grid.
 module cpr_tracker #(
-  parameter  int TEST_PHASES = 6,
+  parameter  int TEST_PHASES = 8,
   localparam int INDEX_WIDTH = cpr_part_pkg::index_width(TEST_PHASES)
 ) (
   input  logic                   clk,

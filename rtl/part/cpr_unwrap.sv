@@ -1,6 +1,6 @@
 // Unwrap: the chosen step on the pair's center, looked up as cosine and sine
 module cpr_unwrap #(
-  parameter  int TEST_PHASES = 6,
+  parameter  int TEST_PHASES = 8,
   localparam int INDEX_WIDTH = cpr_part_pkg::index_width(TEST_PHASES)
 ) (
   input  logic                   clk,

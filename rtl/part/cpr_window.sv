@@ -5,7 +5,7 @@
 // memories and leave. A fill count masks each read until its pair has been
 // written since the reset, because the memories come up with unknown data.
 module cpr_window #(
-  parameter  int TEST_PHASES = 6,
+  parameter  int TEST_PHASES = 8,
   localparam int WIDTH       = cpr_part_pkg::distance_width(TEST_PHASES),
   localparam int SCORE_WIDTH = cpr_part_pkg::score_width(TEST_PHASES)
 ) (

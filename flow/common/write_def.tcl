@@ -1,0 +1,3 @@
+# DEF of a layout database
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)

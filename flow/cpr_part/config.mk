@@ -1,0 +1,58 @@
+# Carrier partition, layout settings by stage
+
+CONFIG_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_ROOT ?= $(abspath $(CONFIG_DIR)/../..)
+
+export DESIGN_NAME = cpr_part
+export PLATFORM = asap7
+
+# Sources and constraints
+RTL_COMMON = $(PROJECT_ROOT)/rtl/common
+RTL_PART = $(PROJECT_ROOT)/rtl/part
+export VERILOG_FILES = $(sort $(wildcard $(RTL_COMMON)/*_pkg.sv)) \
+                       $(sort $(wildcard $(RTL_PART)/*_pkg.sv)) \
+                       $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_COMMON)/*.sv $(RTL_PART)/*.sv)))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/cpr_part.sdc
+
+# Register files
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Cells: slow corner, LVT with SLVT where timing needs it
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# The platform assigns its own list over this one, so the build passes it on
+# make's command line. DFFHQx4 has no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/$(DESIGN_NAME).v
+
+# Floorplan
+#
+# Synthesis at eight test phases gives 3,673 um2 of cells with 3,605 flops.
+# The swap to scan flops adds 0.073 um2 a flop (263 um2), and the five
+# register files take 643 um2 of the core, 4,579 um2 in all. At 52% that asks
+# for 8,805 um2, so the core is 93.96 um square (1,740 sites by 348 rows,
+# 8,829 um2, 51.9% before the taps), with four rows of margin to the die. The
+# east edge holds three 16.8 um history files, 51.9 um with their gaps, which
+# fit the south two thirds (62.6 um).
+export DIE_AREA = 0 0 96.12 96.12
+export CORE_AREA = 1.08 1.08 95.04 95.04
+export POST_FLOORPLAN_TCL = $(CONFIG_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CONFIG_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its layout settings to the floorplan and scan
+targets of the Moonwort-CPR specification (Floorplan; Clocks, resets and
+modes) and of the Moonwort-CPR interface (Partition ports)."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+TARGETS = {
+    "cpr_part": {
+        "utilization_pct": 52.0,
+        "utilization_tolerance_pct": 2.0,
+        "top_layer": "M6",
+        # Rows stay this far from a register file so that its pin edge can be reached
+        "keep_out_um": 2.0,
+        "pin_edges": {
+            "north": ["clk", "rst_n", "in_*", "mst_*", "cf_*", "scan_*"],
+            "west": ["nbw_*"],
+            "east": ["nbe_*"],
+            "south": ["out_*"],
+        },
+        "north_half": ["nbw_*", "nbe_*"],
+        "middle": ["clk", "rst_n"],
+        "middle_tolerance": 0.05,
+        "level_with": [("nbe_out", "nbw_in"), ("nbe_in", "nbw_out")],
+        "macro_edges": ["west", "east"],
+        "macro_band": 2.0 / 3.0,
+    },
+}
+
+# DEF orientations that mirror the x axis of a cell
+X_MIRRORED = {"FN", "S"}
+
+
+def read_lef(paths):
+    layers, masters, sites = [], {}, {}
+    for path in paths:
+        master = None
+        pin = None
+        site = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and master is None and len(words) == 2:
+                site = words[1]
+            elif words[0] == "SIZE" and site is not None:
+                sites[site] = float(words[3])
+                site = None
+            elif words[0] == "LAYER" and master is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "TYPE" and words[1] == "ROUTING" and master is None:
+                layers.append(layer)
+            elif words[0] == "MACRO":
+                master = {"name": words[1], "pins_x": [], "class": ""}
+                masters[words[1]] = master
+            elif master is not None and words[0] == "CLASS":
+                master["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif master is not None and words[0] == "SIZE":
+                master["width"], master["height"] = float(words[1]), float(words[3])
+            elif master is not None and words[0] == "PIN":
+                pin = words[1]
+            elif master is not None and words[0] == "USE" and pin is not None:
+                if words[1] in ("POWER", "GROUND"):
+                    pin = None
+            elif master is not None and words[0] == "RECT" and pin is not None:
+                master["pins_x"].append((float(words[1]) + float(words[3])) / 2)
+                pin = None
+            elif master is not None and words[0] == "END" and len(words) == 2 and words[1] == master["name"]:
+                master = None
+    return layers, masters, sites
+
+
+def read_def(path, sites):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        x, y = float(x) / units, float(y) / units
+        rows.append((x, y, x + int(count_x) * float(step_x) / units, y + int(count_y) * sites[site]))
+
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        if place:
+            components.append((name, master, place.group(1), float(place.group(2)) / units,
+                               float(place.group(3)) / units, place.group(4)))
+        else:
+            components.append((name, master, "UNPLACED", None, None, None))
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for block in section.split("\n    - ")[1:]:
+        name = block.split()[0]
+        layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", block)
+        place = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \)", block)
+        if "+ USE POWER" in block or "+ USE GROUND" in block:
+            pins[name] = ("supply", layer.group(1) if layer else None, None, None, 0)
+        elif place:
+            reach = max(abs(float(v)) for v in layer.groups()[1:]) / units
+            pins[name] = ("signal", layer.group(1), float(place.group(2)) / units, float(place.group(3)) / units, reach)
+        else:
+            pins[name] = ("signal", None, None, None, 0)
+
+    wire_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
+    return die, rows, components, pins, wire_layers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, before placement")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of a layout setting")
+    parser.add_argument("--synthesized-flops", type=int, required=True)
+    args = parser.parse_args()
+
+    if args.level not in TARGETS:
+        print(f"FAIL no floorplan targets for {args.level}")
+        return 2
+    target = TARGETS[args.level]
+    settings = dict(item.split("=", 1) for item in args.setting)
+    layers, masters, sites = read_lef(args.lef)
+    die, rows, components, pins, wire_layers = read_def(args.placed, sites)
+    results = []
+
+    def judge(name, passed, detail):
+        results.append((passed, name, detail))
+
+    # Core and utilization at the start of placement
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    _, _, start_components, _, _ = read_def(args.floorplan_def, sites)
+    used = sum(masters[master]["width"] * masters[master]["height"] for _, master, *_ in start_components)
+    utilization = 100.0 * used / core_area
+    low = target["utilization_pct"] - target["utilization_tolerance_pct"]
+    high = target["utilization_pct"] + target["utilization_tolerance_pct"]
+    judge("utilization", low <= utilization <= high,
+          f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, target {low:g} to {high:g}%")
+
+    # Routing layers
+    top = target["top_layer"]
+    allowed = layers[: layers.index(top) + 1]
+    setting = settings.get("MAX_ROUTING_LAYER", "")
+    judge("routing layer setting", setting in allowed, f"MAX_ROUTING_LAYER {setting}, top {top}")
+    used_layers = wire_layers | {pin[1] for pin in pins.values() if pin[1]}
+    above = sorted(layer for layer in used_layers if layer not in allowed)
+    judge("layers in use", not above, f"{', '.join(sorted(used_layers))}" + (f"; above {top}: {above}" if above else ""))
+
+    # Pins by edge
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    wrong = []
+    for name, (kind, layer, x, y, reach) in pins.items():
+        if kind == "supply":
+            continue
+        port = re.sub(r"\[\d+\]$", "", name.replace("\\", ""))
+        edge = next((edge for edge, patterns in target["pin_edges"].items()
+                     if any(fnmatch.fnmatch(port, pattern) for pattern in patterns)), None)
+        if x is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        at = {"north": abs(y - die[3]), "south": abs(y - die[1]), "west": abs(x - die[0]), "east": abs(x - die[2])}
+        if edge is None or at[edge] > reach + 0.001:
+            wrong.append(f"{name} not on the {edge} edge")
+        if any(fnmatch.fnmatch(port, pattern) for pattern in target["north_half"]) and y < middle_y:
+            wrong.append(f"{name} in the south half")
+        if port in target["middle"] and abs(x - middle_x) > target["middle_tolerance"] * (die[2] - die[0]):
+            wrong.append(f"{name} {abs(x - middle_x):.1f} um from the middle")
+    judge("pin edges", not wrong, f"{len(pins)} pins" + ("; " + ", ".join(wrong[:8]) if wrong else ""))
+
+    unlevel = []
+    for outer, inner in target["level_with"]:
+        for name, (_, _, _, y, _) in pins.items():
+            bit = re.match(re.escape(outer) + r"\[(\d+)\]$", name)
+            if not bit:
+                continue
+            twin = pins.get(f"{inner}[{bit.group(1)}]")
+            if twin is None or twin[3] is None or abs(twin[3] - y) > 0.001:
+                unlevel.append(f"{name}")
+    judge("link pins level", not unlevel,
+          "each " + " and ".join(f"{a}[i] level with {b}[i]" for a, b in target["level_with"])
+          + (f"; not: {', '.join(unlevel[:8])}" if unlevel else ""))
+
+    # Macros: flush with a side edge, in the south band, pins toward the logic
+    macros = [c for c in components if masters.get(c[1], {}).get("class") == "BLOCK"]
+    band_top = core[1] + target["macro_band"] * (core[3] - core[1])
+    keep_out = target["keep_out_um"]
+    for name, master, status, x, y, orientation in macros:
+        lef = masters[master]
+        if x is None:
+            judge(f"macro {name}", False, "unplaced")
+            continue
+        width, height = lef["width"], lef["height"]
+        if orientation in ("E", "W", "FE", "FW"):
+            judge(f"macro {name}", False, f"turned ({orientation})")
+            continue
+        problems = []
+        edge = "west" if abs(x - core[0]) < 0.001 else "east" if abs(x + width - core[2]) < 0.001 else None
+        if edge not in target["macro_edges"]:
+            problems.append("not flush with the west or east edge")
+        if y + height > band_top + 0.001 or y < core[1] - 0.001:
+            problems.append(f"outside the south band (top {y + height:.2f} um, band to {band_top:.2f} um)")
+        pins_x = sum(lef["pins_x"]) / len(lef["pins_x"])
+        if orientation in X_MIRRORED:
+            pins_x = width - pins_x
+        facing = "east" if pins_x > width / 2 else "west"
+        if edge and facing == edge:
+            problems.append(f"pins face the {edge} edge ({orientation})")
+        if status != "FIXED":
+            problems.append(f"{status}, not fixed")
+        halo = (x - keep_out, y - keep_out, x + width + keep_out, y + height + keep_out)
+        crossing = [row for row in rows if row[0] < halo[2] - 0.001 and halo[0] < row[2] - 0.001
+                    and row[1] < halo[3] - 0.001 and halo[1] < row[3] - 0.001]
+        if crossing:
+            problems.append(f"{len(crossing)} rows inside its {keep_out:g} um keep-out")
+        judge(f"macro {name}", not problems,
+              f"{edge or '-'} edge, {orientation}, y {y:.2f} to {y + height:.2f} um" + ("; " + "; ".join(problems) if problems else ""))
+    halo_settings = [float(settings.get(key, 0)) for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y")]
+    judge("keep-out setting", min(halo_settings) >= keep_out,
+          f"MACRO_ROWS_HALO_X and _Y {halo_settings}, target {keep_out:g} um")
+
+    # Scan: every flop a scan flop
+    flops = [c for c in components if re.match(r"(DFF|DHL|DLL|SDF)", c[1])]
+    plain = [c for c in flops if not c[1].startswith("SDF")]
+    scan = len(flops) - len(plain)
+    judge("scan flops", not plain and scan == args.synthesized_flops,
+          f"{scan} scan flops, {len(plain)} plain, {args.synthesized_flops} flops synthesized")
+
+    failed = 0
+    for passed, name, detail in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        failed += not passed
+    print(f"{len(results) - failed} of {len(results)} floorplan checks pass")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

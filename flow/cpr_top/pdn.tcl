@@ -1,0 +1,40 @@
+# Power grid of the top
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and mesh of the top's own rows. The M9 straps are the block's
+# supply pins, where the bumps feed it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+
+# Upper mesh over the whole die. M7 also carries the top's signals, so its
+# straps take about a tenth of its tracks. M8 and M9 carry power only. The
+# bumps are on a 50 um checkerboard at an offset of 0 or 25 um, so an M9
+# pair centred on every multiple of 25 um lies under a 16 um pad at either
+# offset.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 10.1
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 25.0 -offset 22.0
+
+# Cut pitches keep the via arrays above M6 within the spacing of V6 to V8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 straps are their supply pins and meet the M7 straps
+define_pdn_grid -name partition -macro -cells {^cpr_part$} -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# Memories: M4 supply pins under M5 straps of their own
+define_pdn_grid -name memory -macro -cells {^fakeram7_} -voltage_domains CORE
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}

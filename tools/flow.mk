@@ -20,6 +20,7 @@ define run-synthesis
 	SYNTH_LIB_FILES='$(SYNTH_LIB_FILES)' \
 	SYNTH_LEF_FILES='$(SYNTH_LEF_FILES)' \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_HIERARCHICAL='$(SYNTH_HIERARCHICAL)' \
 	SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	VERILOG_TOP_PARAMS='$(VERILOG_TOP_PARAMS)' \
 	  $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }

@@ -14,6 +14,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# A level whose floorplan finds cells by module (SYNTH_HIERARCHICAL = 1)
+# keeps each module's path in the names of its cells. The logic is still
+# optimized across the module borders, and the netlist is written flat.
+set keep_paths [expr {[info exists ::env(SYNTH_HIERARCHICAL)] && $::env(SYNTH_HIERARCHICAL) eq "1"}]
+if {$keep_paths} {
+  set_keep_hierarchy -all -across
+}
+
 # Sources and constraints
 set parameters {}
 foreach {name value} $::env(VERILOG_TOP_PARAMS) {
@@ -32,7 +40,11 @@ report_results > $output/results.txt
 report_estimate > $output/estimate.txt
 report_cell_usage > $output/cells.txt
 write_register_record $output/registers.tsv
-write_netlist $output/$top.v
+if {$keep_paths} {
+  write_netlist -flat -paths $output/$top.v
+} else {
+  write_netlist $output/$top.v
+}
 
 # Summary
 set cells 0

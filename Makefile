@@ -28,8 +28,9 @@ MODE_SDC_FILES = $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc)
 # Slow-corner Liberty, main flavor first and macros last, for synthesis and
 # for the scripts that time the layout
 VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
-SLOW_CELL_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+corner-cell-libs = $(foreach vt,$(2),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))
+SLOW_CELL_LIBS = $(call corner-cell-libs,SS,$(ASAP7_USE_VT))
 SYNTH_LIB_FILES = $(SLOW_CELL_LIBS) $(ADDITIONAL_LIBS)
 SYNTH_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -50,16 +51,58 @@ define log-time
 	echo "$(1) $$((SECONDS - start)) s" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all synth floorplan place equivalence check-floorplan image clean FORCE
+.PHONY: all synth floorplan place abstract equivalence check-floorplan image clean ci cases FORCE
 all: place
+
+# Partition abstract for the top (PART_ABSTRACT_DIR in its config): the LEF
+# and a timing view of each corner, written from the placed partition in one
+# session a corner. The partition's SDC is read in its view mode, which has no
+# port drivers.
+ifeq ($(LEVEL),cpr_top)
+PART_NAME = cpr_part
+PART_BUILD_DIR = build/$(PART_NAME)
+PART_DB = $(PART_BUILD_DIR)/orfs/results/$(PLATFORM)/$(PART_NAME)/base/3_4_place_resized.odb
+PART_SDC = constraints/$(PART_NAME).sdc
+PART_MEMORY_LIBS = $(foreach memory,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+PART_LIBS_SS = $(call corner-cell-libs,SS,LVT SLVT) $(PART_MEMORY_LIBS)
+PART_LIBS_FF = $(call corner-cell-libs,FF,LVT SLVT) $(PART_MEMORY_LIBS)
+PART_ABSTRACT_SCRIPT = flow/cpr_top/part_abstract.tcl
+PART_VIEWS = $(PART_ABSTRACT_DIR)/$(PART_NAME).lef $(PART_ABSTRACT_DIR)/$(PART_NAME)_SS.lib \
+  $(PART_ABSTRACT_DIR)/$(PART_NAME)_FF.lib
+
+$(PART_BUILD_DIR)/place/checks.txt:
+	@echo "The partition is not placed yet: make place LEVEL=$(PART_NAME)"
+	exit 1
+
+$(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_BUILD_DIR)/place/checks.txt
+	$(call refresh-stamp,$(PART_DB) $(PART_SDC) $(PART_ABSTRACT_SCRIPT) $(PART_LIBS_SS) $(PART_LIBS_FF),"$$($(PNR_VERSION))")
+
+define write-part-view
+	PART_CORNER=$(1) PART_LIB_FILES='$(PART_LIBS_$(1))' \
+	  $(PNR_SCRIPT) $(PART_ABSTRACT_SCRIPT) > $(PART_ABSTRACT_DIR)/$(1).log 2>&1 \
+	  || { grep -h 'ERROR\|Error' $(PART_ABSTRACT_DIR)/$(1).log || tail -5 $(PART_ABSTRACT_DIR)/$(1).log; exit 1; }
+	grep -h 'FLW-080[24]' $(PART_ABSTRACT_DIR)/$(1).log
+endef
+
+$(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
+	start=$$SECONDS
+	rm -rf $(PART_ABSTRACT_DIR) && mkdir -p $(PART_ABSTRACT_DIR) $(BUILD_DIR)
+	export PART_ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PART_DB=$(abspath $(PART_DB)) \
+	  PART_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR)
+	$(call write-part-view,SS)
+	$(call write-part-view,FF)
+	$(call log-time,partition-abstract)
+
+abstract: $(PART_VIEWS)
+endif
 
 # Synthesis
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: FORCE $(filter %_SS.lib,$(PART_VIEWS))
 	$(call refresh-stamp,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_TOOL_FILES) $(SYNTH_LIB_FILES), \
-	  "$(DESIGN_NAME) $(VERILOG_TOP_PARAMS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION))")
+	  "$(DESIGN_NAME) $(VERILOG_TOP_PARAMS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(SYNTH_HIERARCHICAL) $$($(SYNTH_VERSION))")
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	start=$$SECONDS
@@ -72,9 +115,9 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(wildcard flow/$(LEVEL)/*) \
-  flow/common/scan_flops.tcl flow/common/write_def.tcl
+  flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
-$(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST)
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
 	$(call refresh-stamp,$(FLOORPLAN_INPUTS),"$(DONT_USE_CELLS) $$($(PNR_VERSION))")
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -153,7 +196,8 @@ check-floorplan: $(PLACED)/checks.txt
 	  --def $(PLACED)/$(DESIGN_NAME).def --floorplan-def $(BUILD_DIR)/floorplan.def \
 	  --lef $(SYNTH_LEF_FILES) \
 	  $(foreach name,$(FLOORPLAN_SETTINGS),--setting '$(name)=$(strip $($(name)))') \
-	  --synthesized-flops $$(awk '$$1 == "flops" {print $$2}' $(SYNTH_DIR)/summary.txt)
+	  --synthesized-flops $$(awk '$$1 == "flops" {print $$2}' $(SYNTH_DIR)/summary.txt) \
+	  --plain-flops $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/plain_flops.txt
 	$(call log-time,check-floorplan)
 
 # Pictures, drawn from the placed DEF
@@ -161,11 +205,25 @@ image: $(PLACED)/checks.txt
 	PLACED_DEF=$(PLACED)/$(DESIGN_NAME).def LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(PLACED)/$(DESIGN_NAME).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
-# Each level as a target of its own, for parallel builds (make -j2 place-cpr_part place-cpr_top)
+# Each level as a target of its own (make place-cpr_top). The make of a level
+# starts without the variables that the configs export, because a config sets
+# some of them with ?= and would keep this level's value. The top's targets
+# place the partition first.
+CONFIG_VARIABLES := $(sort $(shell sed -n 's/^export \([A-Za-z0-9_]*\).*/\1/p' flow/*/config.mk))
 LEVEL_TARGETS = synth floorplan place equivalence check-floorplan image
-$(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: FORCE ; $$(MAKE) --no-print-directory $(target) LEVEL=$$*))
+$(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: FORCE ; \
+  @env $(addprefix -u ,$(CONFIG_VARIABLES)) $$(MAKE) --no-print-directory $(target) LEVEL=$$*))
+$(addsuffix -cpr_top,$(LEVEL_TARGETS)): place-cpr_part
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Continuous integration, as .ci/run calls it
+ci:
+	bash scripts/ci.sh
+
+# Testbench cases, written by the reference model
+cases:
+	python3 model/gen_cases.py tests/cases

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed level and its layout settings to the floorplan and scan
 targets of the Moonwort-CPR specification (Floorplan; Clocks, resets and
-modes) and of the Moonwort-CPR interface (Partition ports)."""
+modes) and of the Moonwort-CPR interface (Top ports; Partition ports)."""
 
 import argparse
 import fnmatch
@@ -27,6 +27,33 @@ TARGETS = {
         "level_with": [("nbe_out", "nbw_in"), ("nbe_in", "nbw_out")],
         "macro_edges": ["west", "east"],
         "macro_band": 2.0 / 3.0,
+        "plain_flops": [],
+    },
+    "cpr_top": {
+        "aspect": 3.0,
+        "aspect_tolerance": 0.005,
+        "top_layer": "M7",
+        "partition": "cpr_part",
+        "partitions": 4,
+        "partition_orientation": "N",
+        "channel_max_um": 12.0,
+        "strip_max_um": 12.0,
+        # Both memories are mirrored (MY), which puts their pins on the east edge
+        "macro_orientations": {"fakeram7_256x32": "FN", "fakeram7_128x64": "FN"},
+        "pin_edges": {
+            "north": ["clk", "rst_n", "eq_*"],
+            "south": ["dm_*"],
+            "west": ["slx_*"],
+            "east": ["rp_*", "scan_*"],
+        },
+        "middle": ["clk", "rst_n"],
+        "middle_tolerance": 0.05,
+        # Bits 32c to 32c + 31 of these buses lie over or under partition c
+        "carrier_buses": ["eq_data", "dm_data"],
+        "carrier_width": 32,
+        # The reset synchronizers, which have an asynchronous reset and no scan twin
+        "plain_flops": ["u_reset.u_sync.stage*", "u_port_front.u_reset_sync.stage*"],
+        "plain_flop_count": 4,
     },
 }
 
@@ -88,6 +115,7 @@ def read_def(path, sites):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
         name, master, rest = match.groups()
+        name = name.replace("\\", "")
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", rest)
         if place:
             components.append((name, master, place.group(1), float(place.group(2)) / units,
@@ -109,51 +137,22 @@ def read_def(path, sites):
         else:
             pins[name] = ("signal", None, None, None, 0)
 
-    wire_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
+    # Signal wires only: the supply straps above the top signal layer are allowed
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    wire_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", nets.group(1))) if nets else set()
     return die, rows, components, pins, wire_layers
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
-    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, before placement")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of a layout setting")
-    parser.add_argument("--synthesized-flops", type=int, required=True)
-    args = parser.parse_args()
-
-    if args.level not in TARGETS:
-        print(f"FAIL no floorplan targets for {args.level}")
-        return 2
-    target = TARGETS[args.level]
-    settings = dict(item.split("=", 1) for item in args.setting)
-    layers, masters, sites = read_lef(args.lef)
-    die, rows, components, pins, wire_layers = read_def(args.placed, sites)
-    results = []
-
-    def judge(name, passed, detail):
-        results.append((passed, name, detail))
-
-    # Core and utilization at the start of placement
-    core = [float(v) for v in settings["CORE_AREA"].split()]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    _, _, start_components, _, _ = read_def(args.floorplan_def, sites)
-    used = sum(masters[master]["width"] * masters[master]["height"] for _, master, *_ in start_components)
-    utilization = 100.0 * used / core_area
-    low = target["utilization_pct"] - target["utilization_tolerance_pct"]
-    high = target["utilization_pct"] + target["utilization_tolerance_pct"]
-    judge("utilization", low <= utilization <= high,
-          f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, target {low:g} to {high:g}%")
-
-    # Routing layers
+def check_common(target, settings, layers, pins, wire_layers, die, judge):
+    # Routing layers of the signals
     top = target["top_layer"]
     allowed = layers[: layers.index(top) + 1]
     setting = settings.get("MAX_ROUTING_LAYER", "")
     judge("routing layer setting", setting in allowed, f"MAX_ROUTING_LAYER {setting}, top {top}")
-    used_layers = wire_layers | {pin[1] for pin in pins.values() if pin[1]}
+    used_layers = wire_layers | {pin[1] for pin in pins.values() if pin[0] == "signal" and pin[1]}
     above = sorted(layer for layer in used_layers if layer not in allowed)
-    judge("layers in use", not above, f"{', '.join(sorted(used_layers))}" + (f"; above {top}: {above}" if above else ""))
+    judge("signal layers in use", not above,
+          f"{', '.join(sorted(used_layers))}" + (f"; above {top}: {above}" if above else ""))
 
     # Pins by edge
     middle_x = (die[0] + die[2]) / 2
@@ -171,11 +170,44 @@ def main():
         at = {"north": abs(y - die[3]), "south": abs(y - die[1]), "west": abs(x - die[0]), "east": abs(x - die[2])}
         if edge is None or at[edge] > reach + 0.001:
             wrong.append(f"{name} not on the {edge} edge")
-        if any(fnmatch.fnmatch(port, pattern) for pattern in target["north_half"]) and y < middle_y:
+        if any(fnmatch.fnmatch(port, pattern) for pattern in target.get("north_half", [])) and y < middle_y:
             wrong.append(f"{name} in the south half")
         if port in target["middle"] and abs(x - middle_x) > target["middle_tolerance"] * (die[2] - die[0]):
             wrong.append(f"{name} {abs(x - middle_x):.1f} um from the middle")
     judge("pin edges", not wrong, f"{len(pins)} pins" + ("; " + ", ".join(wrong[:8]) if wrong else ""))
+
+
+def check_scan(target, components, listed, synthesized, judge):
+    flops = [c for c in components if re.match(r"(DFF|DHL|DLL|SDF)", c[1])]
+    plain = sorted(c[0] for c in flops if not c[1].startswith("SDF"))
+    scan = len(flops) - len(plain)
+    patterns = target["plain_flops"]
+    problems = []
+    if plain != sorted(listed):
+        problems.append(f"plain flops differ from the scan swap's list ({len(listed)} listed)")
+    stray = [name for name in plain if not any(fnmatch.fnmatch(name, pattern) for pattern in patterns)]
+    if stray:
+        problems.append("not allowed plain: " + ", ".join(stray[:8]))
+    if len(plain) != target.get("plain_flop_count", 0):
+        problems.append(f"{len(plain)} plain, target {target.get('plain_flop_count', 0)}")
+    if len(flops) != synthesized:
+        problems.append(f"{len(flops)} flops placed")
+    judge("scan flops", not problems,
+          f"{scan} scan flops, {len(plain)} plain, {synthesized} flops synthesized"
+          + ("; " + "; ".join(problems) if problems else ""))
+
+
+def check_partition(target, settings, masters, rows, components, pins, floorplan, sites, judge):
+    # Core and utilization at the start of placement
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    _, _, start_components, _, _ = read_def(floorplan, sites)
+    used = sum(masters[master]["width"] * masters[master]["height"] for _, master, *_ in start_components)
+    utilization = 100.0 * used / core_area
+    low = target["utilization_pct"] - target["utilization_tolerance_pct"]
+    high = target["utilization_pct"] + target["utilization_tolerance_pct"]
+    judge("utilization", low <= utilization <= high,
+          f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, target {low:g} to {high:g}%")
 
     unlevel = []
     for outer, inner in target["level_with"]:
@@ -228,12 +260,106 @@ def main():
     judge("keep-out setting", min(halo_settings) >= keep_out,
           f"MACRO_ROWS_HALO_X and _Y {halo_settings}, target {keep_out:g} um")
 
-    # Scan: every flop a scan flop
-    flops = [c for c in components if re.match(r"(DFF|DHL|DLL|SDF)", c[1])]
-    plain = [c for c in flops if not c[1].startswith("SDF")]
-    scan = len(flops) - len(plain)
-    judge("scan flops", not plain and scan == args.synthesized_flops,
-          f"{scan} scan flops, {len(plain)} plain, {args.synthesized_flops} flops synthesized")
+
+def check_top(target, masters, components, pins, die, judge):
+    # Outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    judge("outline", abs(aspect / target["aspect"] - 1) <= target["aspect_tolerance"],
+          f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1, target {target['aspect']:g}:1 "
+          f"within {100 * target['aspect_tolerance']:g}%")
+
+    # Partitions in a row in carrier order, channels and south strip
+    parts = {}
+    for name, master, status, x, y, orientation in components:
+        if master == target["partition"]:
+            carrier = re.fullmatch(r"u_part(\d+)", name)
+            parts[int(carrier.group(1)) if carrier else name] = (name, status, x, y, orientation)
+    lef = masters[target["partition"]]
+    problems = []
+    carriers = sorted(key for key in parts if isinstance(key, int))
+    if carriers != list(range(target["partitions"])) or len(parts) != target["partitions"]:
+        problems.append(f"partitions found: {sorted(str(key) for key in parts)}")
+    placed = [parts[c] for c in carriers if parts[c][2] is not None]
+    if len(placed) != len(carriers):
+        problems.append("a partition is unplaced")
+    for name, status, x, y, orientation in placed:
+        if orientation != target["partition_orientation"]:
+            problems.append(f"{name} in {orientation}")
+        if status != "FIXED":
+            problems.append(f"{name} {status}, not fixed")
+    if len({part[3] for part in placed}) > 1:
+        problems.append("partitions not level: y " + ", ".join(f"{part[3]:.3f}" for part in placed))
+    channels = [b[2] - (a[2] + lef["width"]) for a, b in zip(placed, placed[1:])]
+    if any(channel <= 0 for channel in channels):
+        problems.append("partitions overlap or are out of carrier order")
+    judge("partition row", not problems,
+          f"{len(placed)} partitions, west to east " + ", ".join(part[0] for part in placed)
+          + ("; " + "; ".join(problems) if problems else ""))
+    judge("channels", bool(channels) and max(channels) <= target["channel_max_um"],
+          "widths " + ", ".join(f"{channel:.3f}" for channel in channels) + f" um, at most {target['channel_max_um']:g}")
+    strip = min(part[3] for part in placed) - die[1] if placed else float("inf")
+    judge("south strip", strip <= target["strip_max_um"], f"{strip:.3f} um, at most {target['strip_max_um']:g}")
+
+    # Memories: orientation and place in the north band
+    band_bottom = max(part[3] for part in placed) + lef["height"] if placed else die[3]
+    for name, master, status, x, y, orientation in components:
+        if master not in target["macro_orientations"]:
+            continue
+        problems = []
+        if orientation != target["macro_orientations"][master]:
+            problems.append(f"target {target['macro_orientations'][master]}")
+        if y is None or y < band_bottom - 0.001:
+            problems.append(f"below the north band ({band_bottom:.2f} um)")
+        if status != "FIXED":
+            problems.append(f"{status}, not fixed")
+        judge(f"memory {name}", not problems, f"{master} {orientation}" + ("; " + "; ".join(problems) if problems else ""))
+
+    # Each carrier's bits over or under its partition
+    outside = []
+    spans = {c: (parts[c][2], parts[c][2] + lef["width"]) for c in carriers if parts[c][2] is not None}
+    for name, (kind, _, x, _, _) in pins.items():
+        bit = re.fullmatch(r"(\w+)\\?\[(\d+)\\?\]", name)
+        if not bit or bit.group(1) not in target["carrier_buses"] or x is None:
+            continue
+        span = spans.get(int(bit.group(2)) // target["carrier_width"])
+        if span is None or not span[0] - 0.001 <= x <= span[1] + 0.001:
+            outside.append(name)
+    judge("carrier pins", not outside,
+          " and ".join(target["carrier_buses"]) + " beside their partitions"
+          + (f"; not: {', '.join(outside[:8])}" if outside else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, before placement")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of a layout setting")
+    parser.add_argument("--synthesized-flops", type=int, required=True)
+    parser.add_argument("--plain-flops", required=True, help="flops that the scan swap left plain, one a line")
+    args = parser.parse_args()
+
+    if args.level not in TARGETS:
+        print(f"FAIL no floorplan targets for {args.level}")
+        return 2
+    target = TARGETS[args.level]
+    settings = dict(item.split("=", 1) for item in args.setting)
+    layers, masters, sites = read_lef(args.lef)
+    die, rows, components, pins, wire_layers = read_def(args.placed, sites)
+    listed = [line.split()[0].replace("\\", "") for line in open(args.plain_flops) if line.strip()]
+    results = []
+
+    def judge(name, passed, detail):
+        results.append((passed, name, detail))
+
+    if args.level == "cpr_top":
+        check_top(target, masters, components, pins, die, judge)
+    else:
+        check_partition(target, settings, masters, rows, components, pins, args.floorplan_def, sites, judge)
+    check_common(target, settings, layers, pins, wire_layers, die, judge)
+    check_scan(target, components, listed, args.synthesized_flops, judge)
 
     failed = 0
     for passed, name, detail in results:

@@ -36,8 +36,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/cpr_part_FF.li
 # make's command line. DFFHQx4 has no scan twin.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Synthesis
+# Synthesis. The fences find their registers by module path, so the cells
+# keep their module in their names.
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/$(DESIGN_NAME).v
+export SYNTH_HIERARCHICAL = 1
 
 # Floorplan: the die follows from the partition's size, then the macros,
 # fences, scan flops and the power grid

@@ -49,6 +49,43 @@ if {$::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${part_name}_$corner $out_dir/${part_name}_$corner.lib
+# Outputs driven by a tie cell, such as scan_out while the chains are open
+set constant_outputs {}
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    set function [get_property [get_lib_pins [get_name $lib_cell]/[get_property $pin lib_pin_name]] function]
+    if {$function in {0 1}} {
+      dict set constant_outputs [get_name $port] $function
+    }
+  }
+}
+
+set lib_file $out_dir/${part_name}_$corner.lib
+write_timing_model -library_name ${part_name}_$corner $lib_file
+
+# The model has no arc to a constant output, so the top would count it as an
+# unconstrained endpoint. Each such pin gets its value as its function, which
+# the top's timing then takes as a constant, as it does for a tie cell.
+set lib_channel [open $lib_file]
+set lib_text [read $lib_channel]
+close $lib_channel
+dict for {port value} $constant_outputs {
+  set header "pin(\"$port\") \{\n"
+  set at [string first $header $lib_text]
+  if {$at < 0} {
+    utl::error FLW 803 "The timing view has no pin group for the constant output $port."
+  }
+  set end [expr {$at + [string length $header]}]
+  set lib_text "[string range $lib_text 0 $end-1]      function : \"$value\";\n[string range $lib_text $end end]"
+}
+set lib_channel [open $lib_file w]
+puts -nonewline $lib_channel $lib_text
+close $lib_channel
+utl::info FLW 804 "[dict size $constant_outputs] outputs are constant in the view: [lsort -dictionary [dict keys $constant_outputs]]"
+
 write_abstract_lef -bloat_occupied_layers $out_dir/$part_name.lef
 utl::info FLW 802 "Wrote the $corner view and the LEF of $part_name (clock tree [expr {$::clock_tree_built ? "built" : "ideal"}])."

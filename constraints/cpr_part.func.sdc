@@ -1,0 +1,3 @@
+# Carrier partition, functional mode
+set ::sdc_mode func
+source [file join [file dirname [info script]] cpr_part.sdc]

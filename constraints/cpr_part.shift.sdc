@@ -1,0 +1,3 @@
+# Carrier partition, scan shift at 100 MHz
+set ::sdc_mode shift
+source [file join [file dirname [info script]] cpr_part.sdc]

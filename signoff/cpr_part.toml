@@ -1,0 +1,54 @@
+# Sign-off of the carrier partition
+include = "signoff/cpr_part.limits.toml"
+design = "designs/cpr_part.json"
+
+# Placed DEF for now, and the routed one once there is one
+[files]
+synth = "build/cpr_part/synth/cpr_part.v"
+def = "build/cpr_part/place/cpr_part.def"
+gds = "build/cpr_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_part.shift.sdc"]
+
+# Every port has 30% of the period outside the partition, in both modes
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Power over the sustained stretch of the power-virus run, past the preload
+[power]
+workload = "test=virus"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# The top's memories, which the top-level bench builds around the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low"

@@ -182,7 +182,7 @@ in the cycle at pair time ``32(w + 1) + 16``:
      - pilot sum, real part, signed
 
 A word on ``slx_in`` is taken if its valid bit is set and it is presented
-together with pairs ``32(w + 1)`` to ``32(w + 1) + 19`` on ``eq_data``; the
+together with pairs ``32(w + 1)`` to ``32(w + 1) + 18`` on ``eq_data``; the
 last such word counts. ``slx_in`` may be absent (all zero) or misaligned.
 
 Partition ports

@@ -486,14 +486,16 @@ cycle ``slx_out`` is zero.
      - ``Ssum`` real part, signed
 
 ``N`` is the last word with its valid bit set that is presented on
-``slx_in`` together with pairs ``32(w + 1)`` to ``32(w + 1) + 19`` on
-``eq_data``. A neighbor on
-the same block timing lands in that range. A misaligned one lands in the
-range of this window or of the next, or is left out, and the frame mismatch
-count shows it when entry 0 falls in the window. When a word is taken and its frame bit differs from ours,
-the frame mismatch count rises by one (16 bits, saturating). The comparison is made at
-most once a window, on the word taken as ``N``. Our frame bit is 0 for a
-window in which no pilot counted, and the comparison is still made.
+``slx_in`` together with pairs ``32(w + 1)`` to ``32(w + 1) + 18`` on
+``eq_data``. The range ends one cycle before the update is formed, so that
+the word crosses the north band to the estimator from a register of its own.
+A neighbor on the same block timing lands in that range. A misaligned one
+lands in the range of this window or of the next, or is left out, and the
+frame mismatch count shows it when entry 0 falls in the window. When a word
+is taken and its frame bit differs from ours, the frame mismatch count rises
+by one (16 bits, saturating). The comparison is made at most once a window,
+on the word taken as ``N``. Our frame bit is 0 for a window in which no
+pilot counted, and the comparison is still made.
 
 Coefficient reload
 ------------------

@@ -65,6 +65,7 @@ class Traffic:
         self.pilot = [None] * length
         self.flag_only = [False] * length
         self.junk = [False] * length
+        self.corrupt = [False] * length
         self.slx = [0] * length
         self.phase = [lambda n: 0.0] * CARRIERS
         self.noise = 0.0
@@ -89,6 +90,15 @@ class Traffic:
             t += spacing
         return entry
 
+    def corrupt_pilots(self, first, count):
+        """Corrupts the next count pilot cycles from pair time first, and returns their pair times."""
+        cycles = [t for t in range(first, self.length) if self.pilot[t] is not None][:count]
+        if len(cycles) < count:
+            raise ValueError(f"fewer than {count} pilot cycles from pair time {first}")
+        for t in cycles:
+            self.corrupt[t] = True
+        return cycles
+
     def render(self, pilot_store):
         """Equalizer stream and the transmitted symbols.
 
@@ -105,7 +115,8 @@ class Traffic:
                 stim.append((flags, word, self.slx[t]))
                 sent.append(None)
                 continue
-            if self.pilot[t] is not None:
+            # a corrupted pilot cycle keeps its flag and its place in the sequence, with random symbols
+            if self.pilot[t] is not None and not self.corrupt[t]:
                 symbols = pilot_symbols(pilot_store[self.pilot[t]])
             else:
                 symbols = [[(rng.choice(LEVELS), rng.choice(LEVELS)) for _ in range(LANES)]

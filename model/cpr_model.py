@@ -14,7 +14,8 @@ LANES = 2
 BLOCK = 32
 DECIDING_PAIR = 12
 PILOT_LATENCY = 4
-SLX_LAST = 19
+SLX_LAST = 18
+UPDATE_POSITION = 19
 SLX_SEND = 16
 
 ADDR_CONTROL = 0x200
@@ -283,7 +284,7 @@ class _Run:
         if block > 0 and position == SLX_SEND:
             self._send_slice(block - 1, t)
         # we form the update as the slice range closes, with anchored as it stands then
-        if block > 0 and position == SLX_LAST:
+        if block > 0 and position == UPDATE_POSITION:
             self._update_master(block - 1)
         if position == BLOCK - 1:
             self._end_block(block)

@@ -8,7 +8,7 @@ import sys
 
 from channel import Traffic, Trajectory, decision_errors, random_pilot_store
 from cpr_model import (ADDR_CONTROL, ADDR_FRAME_MISMATCH, ADDR_MASTER, ADDR_STATUS, ADDR_UPDATES,
-                       BLOCK, CARRIERS, CprModel, ModelError, slx_word)
+                       BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, CprModel, ModelError, slx_word)
 
 GENERATOR = "model/gen_cases.py"
 PILOT_SEED = 1
@@ -144,7 +144,10 @@ def case_virus(phases, store):
 
 
 RESET_PLAN = 5
-RESET_PAUSE = 40
+RESET_SPACING = 16
+RESET_PHASE = 3
+# rst_n stays low for RESET_PAUSE - 3 cycles, the shortest reset allowed
+RESET_PAUSE = 7
 
 
 def reset_taps(carrier):
@@ -165,7 +168,9 @@ def case_reset_a(phases, store):
                 1213, seed=201)
     traffic = case.traffic
     traffic.set_valid(START, case.length)
-    case.last_entry = traffic.pilots_every(16, START, case.length, entry=0, phase=3)
+    case.last_entry = traffic.pilots_every(RESET_SPACING, START, case.length, entry=0, phase=RESET_PHASE)
+    case.next_pilot = next(t for t in range(case.length, case.length + RESET_SPACING)
+                           if (t - START - RESET_PHASE) % RESET_SPACING == 0)
     starts, rates = reset_channel(phases)
     traffic.phase = smooth_phases(starts, rates, phases)
     traffic.crosstalk = lambda c, t: reset_taps(c)
@@ -186,12 +191,12 @@ def case_reset_b(phases, store, first_case):
                 1664, seed=202)
     traffic = case.traffic
     traffic.set_valid(0, case.length - TAIL)
-    # two pilots pass during the reset, and the search needs one miss for each entry
-    entry = first_case.last_entry + 2
+    # the pilots due during the reset are lost, and the search needs one miss for each entry
+    resume = first_case.length + RESET_PAUSE
+    entry = first_case.last_entry + len(range(first_case.next_pilot, resume, RESET_SPACING))
     dense_end = 224 + 5 * (entry + 20)
     entry = traffic.pilots_every(5, 224, dense_end, entry=entry)
     traffic.pilots_every(16, dense_end, case.length - 2 * TAIL, entry=entry, phase=7)
-    resume = first_case.length + RESET_PAUSE
     starts, rates = reset_channel(phases)
     traffic.phase = [lambda n, s=s, r=r: s + r * (n + 2 * resume) / 64.0 for s, r in zip(starts, rates)]
     traffic.crosstalk = lambda c, t: reset_taps(c)
@@ -217,13 +222,28 @@ def case_midframe(phases, store):
     return case
 
 
+RESTART_MISSES = 780
+RESTART_LOSS = 1100
+
+
 def case_midframe_restart(phases, store):
-    case = Case("midframe_restart", "stream after a rst_n reset at pilot entry 100, slice exchange absent",
-                1600, seed=401)
+    case = Case("midframe_restart", "stream after a rst_n reset at pilot entry 100, slice exchange absent, "
+                "three corrupted pilots in a row while locked, then four", 1600, seed=401)
     traffic = case.traffic
     traffic.set_valid(START, case.length - TAIL)
     entry = traffic.pilots_every(5, START, START + 5 * 120, entry=100)
     traffic.pilots_every(16, START + 5 * 120, case.length - 2 * TAIL, entry=entry, phase=6)
+
+    # one miss short of losing the lock, a few hits after it is gained. Random symbols pass the
+    # pilot test about one time in ten, so the expectations check that all three miss.
+    case.corrupted = traffic.corrupt_pilots(RESTART_MISSES, 3)
+    case.notes.append("pilot cycles " + ", ".join(map(str, case.corrupted)) + " carry random symbols, "
+                      "and the lock must hold through their three misses")
+
+    # four in a row lose the lock, and the search locks again on the same entry
+    case.lost = traffic.corrupt_pilots(RESTART_LOSS, 4)
+    case.notes.append("pilot cycles " + ", ".join(map(str, case.lost)) + " carry random symbols, "
+                      "so the lock is lost and gained again after three hits")
     traffic.phase = smooth_phases((-30.0, 45.0, 110.0, 200.0), (2.0, -2.0, 0.0, 1.0), phases)
     traffic.noise = 1.0
     case.preload = pilot_preload(store)
@@ -261,8 +281,10 @@ def case_pilot_burst(phases, store):
     return case
 
 
-MISALIGN = ["aligned", "late 3", "late 4", "early 16", "early 17", "double", "frame", "late 20", "frame late 2"]
-SHIFTS = {"late 3": 3, "late 4": 4, "early 16": -16, "early 17": -17, "late 20": 20, "frame late 2": 2}
+MISALIGN = ["aligned", "late 3", "late 4", "early 16", "early 17", "double", "frame", "late 20", "frame late 2",
+            "frame late 1", "frame early 8"]
+SHIFTS = {"late 3": 3, "late 4": 4, "early 16": -16, "early 17": -17, "late 20": 20, "frame late 2": 2,
+          "frame late 1": 1, "frame early 8": -8}
 
 
 def case_slx_misaligned(phases, store):
@@ -312,7 +334,7 @@ def case_slx_misaligned(phases, store):
     case.expected_mismatch = 0
     for window in range(case.length // BLOCK):
         base = BLOCK * (window + 1)
-        taken = [w for w in words[base:base + 20] if w >> 43]
+        taken = [w for w in words[base:base + SLX_LAST + 1] if w >> 43]
         if taken and (taken[-1] >> 42) & 1 != ours.get(window, 0):
             case.expected_mismatch += 1
     case.notes.append("each window with our pilots takes the next of: " + ", ".join(MISALIGN))
@@ -626,6 +648,20 @@ def expectations(case, run, sent):
             problems.append(f"rotated taps unchanged in blocks {still[:5]}")
     if case.name == "slx_misaligned" and not any(w >> 42 & 1 for w in run.slx_out):
         problems.append("our frame start is never sent")
+    if case.name == "midframe_restart":
+        outcome = {e[0] - PILOT_LATENCY: e[1] for e in run.events if e[1] in ("hit", "miss")}
+        lock = next((e[0] for e in run.events if e[1] == "lock"), case.length)
+        after = next(t for t in range(case.corrupted[-1] + 1, case.length) if case.traffic.pilot[t] is not None)
+        seen = [outcome.get(t) for t in case.corrupted + [after]]
+        held = [t for t, kind in outcome.items()
+                if kind == "hit" and lock < t + PILOT_LATENCY and t < case.corrupted[0]]
+        if not held or seen != ["miss", "miss", "miss", "hit"]:
+            problems.append(f"corrupted pilots give {seen}, with {len(held)} hits while locked before them")
+        losses = [e[0] for e in run.events if e[1] == "loss"]
+        relocks = [e[0] for e in run.events if e[1] == "lock" and losses and e[0] > losses[0]]
+        missed = [outcome.get(t) for t in case.lost]
+        if missed != ["miss"] * 4 or len(losses) != 1 or losses[0] < case.lost[-1] or not relocks:
+            problems.append(f"four corrupted pilots give {missed}, losses {losses}, locks after {relocks}")
     if case.name == "slx_misaligned" and run.registers[ADDR_FRAME_MISMATCH] != case.expected_mismatch:
         problems.append(f"FRAME_MISMATCH {run.registers[ADDR_FRAME_MISMATCH]}, "
                         f"expected {case.expected_mismatch}")

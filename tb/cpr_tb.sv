@@ -1063,8 +1063,9 @@ module cpr_tb;
     if (period_ns < 0.1 || period_ns > 100.0) fatal($sformatf("+period_ns=%f is out of range", period_ns));
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("cut=%d", cut_cycle_request)) cut_cycle_request = -1;
-    if (!$value$plusargs("pause=%d", restart_pause)) restart_pause = 40;
-    if (restart_pause < 16) fatal("+pause must be at least 16 cycles");
+    // rst_n stays low for pause - 3 cycles, and the specification asks for at least four
+    if (!$value$plusargs("pause=%d", restart_pause)) restart_pause = 7;
+    if (restart_pause < 7) fatal("+pause must be at least 7 cycles");
 
     // Both half periods are whole picoseconds and add up to the period
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;

@@ -3,8 +3,10 @@
 // Every launched test reads the entry at ptr and advances it by one. A result
 // takes effect four cycles later if it still carries the current generation.
 // Three hits in a row lock the search and four misses in a row lose the lock.
-// A miss while unlocked, or the losing miss, steps ptr one entry further and
-// starts a new generation, so that the tests still in flight are discarded.
+// A miss while unlocked steps ptr one entry further. That miss and the losing
+// miss start a new generation, so that the tests still in flight are
+// discarded. The losing miss keeps ptr, so the search retries the entry it
+// had locked on.
 module cpr_pilot_search (
   input  logic       clk,
   input  logic       rst_n,
@@ -30,6 +32,7 @@ module cpr_pilot_search (
   logic       lock_gained;
   logic       lock_lost;
   logic       step_extra;
+  logic       new_generation;
 
   assign launch = pilot_now & enable;
 
@@ -37,7 +40,8 @@ module cpr_pilot_search (
   assign result_miss = result_current & !result_hit;
   assign lock_gained = result_current & result_hit & !locked & (hit_count == 2'd2);
   assign lock_lost = result_miss & locked & (miss_count == 2'd3);
-  assign step_extra = (result_miss & !locked) | lock_lost;
+  assign step_extra = result_miss & !locked;
+  assign new_generation = step_extra | lock_lost;
 
   // A hit counts in its window when it leaves the search locked
   assign counted = result_current & result_hit & (locked | (hit_count == 2'd2));
@@ -54,7 +58,7 @@ module cpr_pilot_search (
       locked <= 1'b0;
     end else begin
       ptr <= ptr + {7'd0, launch} + {7'd0, step_extra};
-      if (step_extra)
+      if (new_generation)
         gen <= gen + 3'd1;
 
       if (result_current && !locked) begin

@@ -2,8 +2,9 @@
 //
 // Both port registers sit at the pins with no logic on the pin side. Our word
 // leaves in slot 16 of the block after a window with counted pilots. A word
-// that the pin register holds in slots 0 to 19 is taken, and the last valid
-// one is the neighbor's sum N.
+// that the pin register holds in slots 0 to 18 is taken, and the last valid
+// one is the neighbor's sum N. N reaches the estimator from its own register
+// in slot 19, so the wire from the west end starts at a register.
 module cpr_slice_exchange (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,7 +57,7 @@ module cpr_slice_exchange (
       window_open <= 1'b1;
   end
 
-  assign take_window = window_open && (slot <= 5'd19);
+  assign take_window = window_open && (slot <= 5'd18);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,9 +73,9 @@ module cpr_slice_exchange (
     end
   end
 
-  // N as it stands in slot 19, the last slot of the window
-  assign neighbor_re = input_q[43] ? input_q[20:0] : taken_re;
-  assign neighbor_im = input_q[43] ? input_q[41:21] : taken_im;
+  // N as it stands in slot 19
+  assign neighbor_re = taken_re;
+  assign neighbor_im = taken_im;
 
   // Frame check once a window, on the word taken as N
   always_ff @(posedge clk) begin

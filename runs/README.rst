@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with the sign-off uncertainty and 5% derates, from placement with
+ideal clocks unless the row says otherwise. Records of the runs are in this
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis, P = 4, 6, 8
+     - ``e420c4d``
+     - cpr_part
+     - synthesis
+     - met at 888.8 ps
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 2,415 / 3,105 / 3,673 um2 of cells
+     - *Trial synthesis at P = 4, 6 and 8*
+   * - partition placement
+     - ``e420c4d``
+     - cpr_part
+     - global placement, repaired
+     - +21.6 (func), +6,523 (shift)
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 8,829 um2, 53.2%
+     - *Partition placement*
+   * - top placement with the partition's abstract, first runs
+     - ``3457b45``
+     - cpr_top
+     - global placement, repaired
+     - -115.6 (func), 0 (shift)
+     - -2,535.6
+     - not run
+     - not run
+     - not run
+     - die 453.6 x 151.2 um, 60.3%
+     - *Top placement*
+   * - top placement, slice word registered near the estimator
+     - ``d2a6a7c``
+     - cpr_top
+     - global placement, repaired
+     - -19.6 (func), 0 (shift)
+     - -19.6
+     - not run
+     - not run
+     - not run
+     - die 453.6 x 151.2 um, 60.2%
+     - *Top placement*

@@ -589,7 +589,11 @@ which take it as a synchronous input.
   once ``rp_ack`` is low.
 
 The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
-(``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns). Clock gates are
+(``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns). Every flop is
+swapped for a scan flop after the floorplan, apart from the four flops of
+the two reset synchronizers, which clear asynchronously and have no scan
+twin. The two falling-edge flops of the register port's acknowledge
+synchronizer become falling-edge scan flops. Clock gates are
 ICG cells behind a wrapper whose test enable is ``scan_en``. They gate the
 tap registers, the tap derotator, the pilot estimator and the configuration
 registers. The wrapper ORs the functional enable with the reset, so every

@@ -26,6 +26,10 @@ define run-synthesis
 	  $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
+# The clock tree builder trades skew for slack unless -max_skew bounds it.
+# Its arguments replace the flow's, so the buffer list goes along.
+PNR_CTS_ARGS = $(if $(CTS_SKEW_LIMIT),CTS_ARGS='-buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_SKEW_LIMIT)')
+
 # The layout flow, stage by stage, on the level's config
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
@@ -33,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES) \
   SDC_FILE=$(SDC_FILE) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(PNR_CTS_ARGS)
 
 # A script of OpenROAD commands on the layout
 PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit

@@ -51,31 +51,46 @@ define log-time
 	echo "$(1) $$((SECONDS - start)) s" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all synth floorplan place abstract equivalence check-floorplan image clean ci cases FORCE
+.PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases FORCE
 all: place
 
 # Partition abstract for the top (PART_ABSTRACT_DIR in its config): the LEF
-# and a timing view of each corner, written from the placed partition in one
-# session a corner. The partition's SDC is read in its view mode, which has no
-# port drivers.
+# and a timing view of each corner, in one session a corner. The views come
+# from the routed partition and its extracted SPEF once it has been
+# finished, and from its placement until then (PART_SOURCE=place or final
+# chooses). The partition's SDC is read in its view mode, which has no port
+# drivers.
 ifeq ($(LEVEL),cpr_top)
 PART_NAME = cpr_part
 PART_BUILD_DIR = build/$(PART_NAME)
-PART_DB = $(PART_BUILD_DIR)/orfs/results/$(PLATFORM)/$(PART_NAME)/base/3_4_place_resized.odb
+PART_RESULTS = $(PART_BUILD_DIR)/orfs/results/$(PLATFORM)/$(PART_NAME)/base
+PART_SOURCE ?= $(if $(wildcard $(PART_BUILD_DIR)/final/$(PART_NAME).spef),final,place)
+PART_DB_place = $(PART_RESULTS)/3_4_place_resized.odb
+PART_DB_final = $(PART_RESULTS)/6_final.odb
+PART_SPEF_final = $(PART_BUILD_DIR)/final/$(PART_NAME).spef
+PART_READY_place = $(PART_BUILD_DIR)/place/checks.txt
+PART_READY_final = $(PART_SPEF_final)
+PART_DB = $(PART_DB_$(PART_SOURCE))
+PART_SPEF = $(PART_SPEF_$(PART_SOURCE))
 PART_SDC = constraints/$(PART_NAME).sdc
 PART_MEMORY_LIBS = $(foreach memory,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 PART_LIBS_SS = $(call corner-cell-libs,SS,LVT SLVT) $(PART_MEMORY_LIBS)
 PART_LIBS_FF = $(call corner-cell-libs,FF,LVT SLVT) $(PART_MEMORY_LIBS)
+PART_LIBS_TT = $(call corner-cell-libs,TT,LVT SLVT) $(PART_MEMORY_LIBS)
 PART_ABSTRACT_SCRIPT = flow/cpr_top/part_abstract.tcl
 PART_VIEWS = $(PART_ABSTRACT_DIR)/$(PART_NAME).lef $(PART_ABSTRACT_DIR)/$(PART_NAME)_SS.lib \
-  $(PART_ABSTRACT_DIR)/$(PART_NAME)_FF.lib
+  $(PART_ABSTRACT_DIR)/$(PART_NAME)_FF.lib $(PART_ABSTRACT_DIR)/$(PART_NAME)_TT.lib
 
 $(PART_BUILD_DIR)/place/checks.txt:
 	@echo "The partition is not placed yet: make place LEVEL=$(PART_NAME)"
 	exit 1
 
-$(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_BUILD_DIR)/place/checks.txt
-	$(call refresh-stamp,$(PART_DB) $(PART_SDC) $(PART_ABSTRACT_SCRIPT) $(PART_LIBS_SS) $(PART_LIBS_FF),"$$($(PNR_VERSION))")
+$(PART_SPEF_final):
+	@echo "The partition is not finished yet: make final LEVEL=$(PART_NAME)"
+	exit 1
+
+$(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
+	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) $(PART_ABSTRACT_SCRIPT) $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $$($(PNR_VERSION))")
 
 define write-part-view
 	PART_CORNER=$(1) PART_LIB_FILES='$(PART_LIBS_$(1))' \
@@ -88,9 +103,11 @@ $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	start=$$SECONDS
 	rm -rf $(PART_ABSTRACT_DIR) && mkdir -p $(PART_ABSTRACT_DIR) $(BUILD_DIR)
 	export PART_ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PART_DB=$(abspath $(PART_DB)) \
-	  PART_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR)
+	  PART_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_SPEF=$(if $(PART_SPEF),$(abspath $(PART_SPEF)))
 	$(call write-part-view,SS)
 	$(call write-part-view,FF)
+	$(call write-part-view,TT)
 	$(call log-time,partition-abstract)
 
 abstract: $(PART_VIEWS)
@@ -135,7 +152,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, then timing, the placed views and the checks that stop
 # the flow
-PLACE_INPUTS = $(STAMPS)/floorplan.sha $(MODE_SDC_FILES) flow/common/place_views.tcl flow/common/place_mode.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(MODE_SDC_FILES) flow/common/place_views.tcl flow/common/place_mode.tcl \
+  flow/common/scan_chains.tcl
 
 $(STAMPS)/place.sha: FORCE $(RESULTS)/2_floorplan.odb
 	$(call refresh-stamp,$(PLACE_INPUTS),"$$($(PNR_VERSION))")
@@ -190,15 +208,110 @@ equivalence: $(EQ_DIR)/passed
 # Floorplan and scan targets held against the placed design
 FLOORPLAN_SETTINGS = CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 
-check-floorplan: $(PLACED)/checks.txt
-	start=$$SECONDS
+define check-floorplan
 	python3 scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(PLACED)/$(DESIGN_NAME).def --floorplan-def $(BUILD_DIR)/floorplan.def \
+	  --def $(1) --floorplan-def $(BUILD_DIR)/floorplan.def \
 	  --lef $(SYNTH_LEF_FILES) \
 	  $(foreach name,$(FLOORPLAN_SETTINGS),--setting '$(name)=$(strip $($(name)))') \
 	  --synthesized-flops $$(awk '$$1 == "flops" {print $$2}' $(SYNTH_DIR)/summary.txt) \
 	  --plain-flops $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/plain_flops.txt
+endef
+
+check-floorplan: $(PLACED)/checks.txt
+	start=$$SECONDS
+	$(call check-floorplan,$(PLACED)/$(DESIGN_NAME).def)
 	$(call log-time,check-floorplan)
+
+# Cell and macro Liberty of one corner, for the scripts that time the layout
+CORNER_LIBS_SS = $(SLOW_CELL_LIBS) $(ADDITIONAL_LIBS)
+CORNER_LIBS_FF = $(call corner-cell-libs,FF,$(ASAP7_USE_VT)) $(ADDITIONAL_LIBS)
+CORNER_LIBS_TT = $(call corner-cell-libs,TT,$(ASAP7_USE_VT)) $(ADDITIONAL_LIBS)
+
+# Clock tree of a layout at one corner: $(1) database, $(2) the level's
+# SDC, $(3) the report, $(4) the corner, $(5) a SPEF or nothing for
+# estimates
+define report-clock
+	CLOCK_CORNER=$(4) CLOCK_REPORT=$(3) LAYOUT_ODB=$(1) LAYOUT_SDC=$(2) $(if $(5),LAYOUT_SPEF=$(5)) \
+	  LIBERTY_FILES='$(CORNER_LIBS_$(4))' PLATFORM_DIR=$(PLATFORM_DIR) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+	  $(PNR_SCRIPT) flow/common/clock_report.tcl > $(3:.txt=.log) 2>&1 \
+	  || { grep -h 'ERROR\|Error' $(3:.txt=.log) || tail -5 $(3:.txt=.log); exit 1; }
+endef
+
+# Clock tree: legal places, the tree with the macros hung on it, and timing
+# repaired at both corners against the built tree
+CTS_DIR = $(BUILD_DIR)/cts
+CTS_INPUTS = $(STAMPS)/place.sha flow/common/clock_tree_start.tcl flow/common/clock_tree_finish.tcl \
+  flow/common/clock_report.tcl
+
+$(STAMPS)/cts.sha: FORCE $(PLACED)/checks.txt
+	$(call refresh-stamp,$(CTS_INPUTS),"$(CTS_SKEW_LIMIT) $(CTS_BUF_LIST) $$($(PNR_VERSION))")
+
+$(CTS_DIR)/clock_SS.txt: $(STAMPS)/cts.sha
+	start=$$SECONDS
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call log-time,cts)
+	$(call report-clock,$(RESULTS)/4_cts.odb,$(SDC_FILE),$(CTS_DIR)/clock_FF.txt,FF)
+	$(call report-clock,$(RESULTS)/4_cts.odb,$(SDC_FILE),$@,SS)
+	head -3 $@ $(CTS_DIR)/clock_FF.txt
+	grep -h -A1 'wns\|worst slack' $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/4_1_cts.log | tail -4
+
+cts: $(CTS_DIR)/clock_SS.txt
+
+# Global route, with timing repaired on its parasitics. Congestion stops
+# the router, so a route that reaches the end has no overflow. The timing
+# here decides whether detailed routing is worth starting.
+ROUTE_DIR = $(BUILD_DIR)/route
+REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+$(STAMPS)/grt.sha: FORCE $(CTS_DIR)/clock_SS.txt
+	$(call refresh-stamp,$(STAMPS)/cts.sha flow/common/route_report.tcl,"$$($(PNR_VERSION))")
+
+$(ROUTE_DIR)/grt_timing.txt: $(STAMPS)/grt.sha
+	start=$$SECONDS
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(ORFS) do-5_1_grt
+	cp $(REPORTS)/5_1_grt_timing.txt $@
+	cp $(REPORTS)/congestion.rpt $(ROUTE_DIR)/ 2>/dev/null || true
+	$(call log-time,global-route)
+	head -8 $@
+
+grt: $(ROUTE_DIR)/grt_timing.txt
+
+# Detailed route, antenna repair and filler cells
+$(ROUTE_DIR)/violations.txt: $(ROUTE_DIR)/grt_timing.txt
+	start=$$SECONDS
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -c '^violation type' $(REPORTS)/5_route_drc.rpt > $@ || true
+	cp $(REPORTS)/drt_antennas.log $(ROUTE_DIR)/antennas.txt
+	$(call log-time,detailed-route)
+	echo "router violations $$(cat $@)"
+
+route: $(ROUTE_DIR)/violations.txt
+
+# Final database, GDS and the views that sign-off and the top read: DEF,
+# netlist, SPEF, and the clock tree on extracted wires. The floorplan and
+# scan targets are held to the routed DEF too, which shows that repair kept
+# the chains whole.
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_VIEWS = $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef \
+  $(BUILD_DIR)/final.gds
+
+$(FINAL_VIEWS) &: $(ROUTE_DIR)/violations.txt
+	start=$$SECONDS
+	rm -rf $(FINAL_DIR) $(BUILD_DIR)/final.gds && mkdir -p $(FINAL_DIR)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	$(call check-floorplan,$(FINAL_DIR)/$(DESIGN_NAME).def) > $(FINAL_DIR)/floorplan.txt \
+	  || { grep '^FAIL' $(FINAL_DIR)/floorplan.txt; exit 1; }
+	$(call report-clock,$(RESULTS)/6_final.odb,$(SDC_FILE),$(FINAL_DIR)/clock_FF.txt,FF,$(FINAL_DIR)/$(DESIGN_NAME).spef)
+	$(call report-clock,$(RESULTS)/6_final.odb,$(SDC_FILE),$(FINAL_DIR)/clock_SS.txt,SS,$(FINAL_DIR)/$(DESIGN_NAME).spef)
+	$(call log-time,final)
+
+final: $(FINAL_VIEWS)
 
 # Pictures, drawn from the placed DEF
 image: $(PLACED)/checks.txt
@@ -210,7 +323,7 @@ image: $(PLACED)/checks.txt
 # some of them with ?= and would keep this level's value. The top's targets
 # place the partition first.
 CONFIG_VARIABLES := $(sort $(shell sed -n 's/^export \([A-Za-z0-9_]*\).*/\1/p' flow/*/config.mk))
-LEVEL_TARGETS = synth floorplan place equivalence check-floorplan image
+LEVEL_TARGETS = synth floorplan place cts grt route final equivalence check-floorplan image
 $(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: FORCE ; \
   @env $(addprefix -u ,$(CONFIG_VARIABLES)) $$(MAKE) --no-print-directory $(target) LEVEL=$$*))
 $(addsuffix -cpr_top,$(LEVEL_TARGETS)): place-cpr_part
@@ -220,9 +333,9 @@ clean:
 
 FORCE:
 
-# Continuous integration, as .ci/run calls it
+# Continuous integration, as .ci/run calls it, without this make's exports
 ci:
-	bash scripts/ci.sh
+	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/ci.sh
 
 # Testbench cases, written by the reference model
 cases:

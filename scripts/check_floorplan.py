@@ -28,6 +28,10 @@ TARGETS = {
         "macro_edges": ["west", "east"],
         "macro_band": 2.0 / 3.0,
         "plain_flops": [],
+        # Chain k runs from scan_in[k] to scan_out[k], lengths within one flop
+        "scan_chains": 8,
+        "chain_spread": 1,
+        "sync_first_stages": ["*sync*.stage1*"],
     },
     "cpr_top": {
         "aspect": 3.0,
@@ -143,6 +147,19 @@ def read_def(path, sites):
     return die, rows, components, pins, wire_layers
 
 
+def read_connections(path):
+    """Pins of each signal net, as (instance, pin) pairs, PIN for a port."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    connections = {}
+    for entry in re.split(r"^\s*- ", section, flags=re.M)[1:]:
+        name, rest = entry.split(None, 1)
+        head = rest.split(" + ", 1)[0]
+        connections[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                               for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+    return connections
+
+
 def check_common(target, settings, layers, pins, wire_layers, die, judge):
     # Routing layers of the signals
     top = target["top_layer"]
@@ -195,6 +212,85 @@ def check_scan(target, components, listed, synthesized, judge):
     judge("scan flops", not problems,
           f"{scan} scan flops, {len(plain)} plain, {synthesized} flops synthesized"
           + ("; " + "; ".join(problems) if problems else ""))
+
+
+def check_chains(target, components, connections, judge):
+    """Traces each chain from scan_in[k] to scan_out[k] through buffers,
+    inverters and the scan flops' SI and QN pins."""
+    masters = {name: master for name, master, *_ in components}
+    loads = {}
+    driven = {}
+    ports = {}
+    for net, pins in connections.items():
+        for inst, pin in pins:
+            master = masters.get(inst, "")
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    ports.setdefault(net, []).append(pin)
+            elif (master.startswith("SDF") and pin == "QN") or (re.match(r"(BUF|INV)", master) and pin == "Y"):
+                driven.setdefault(inst, []).append(net)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def follow(net, inverted, seen):
+        """The SI pins and scan outputs that a net reaches through buffers and inverters."""
+        found = []
+        for inst, pin in loads.get(net, []):
+            master = masters.get(inst, "")
+            if master.startswith("SDF") and pin == "SI":
+                found.append((inst, inverted))
+            elif re.match(r"(BUF|INV)", master) and pin == "A" and inst not in seen:
+                seen.add(inst)
+                for next_net in driven.get(inst, []):
+                    found += follow(next_net, inverted ^ master.startswith("INV"), seen)
+        return found + [(port, inverted) for port in ports.get(net, [])]
+
+    scan_flops = {name for name, master, *_ in components if master.startswith("SDF")}
+    chained = {}
+    lengths = {}
+    problems = []
+    for chain in range(target["scan_chains"]):
+        start = f"scan_in[{chain}]"
+        if start not in connections:
+            problems.append(f"no port {start}")
+            continue
+        net, inverted, length, seen = start, 0, 0, set()
+        while True:
+            reached = follow(net, inverted, seen)
+            if len(reached) != 1:
+                problems.append(f"chain {chain} forks or stops after {length} flops ({len(reached)} ends)")
+                break
+            end, inverted = reached[0]
+            if end.startswith("scan_out"):
+                if end != f"scan_out[{chain}]":
+                    problems.append(f"chain {chain} ends at {end}")
+                elif length and any(fnmatch.fnmatch(last, pattern) for pattern in target["sync_first_stages"]):
+                    problems.append(f"chain {chain} ends on the synchronizer stage {last}")
+                lengths[chain] = (length, inverted)
+                break
+            if end in chained:
+                problems.append(f"{end} on chains {chained[end]} and {chain}")
+                break
+            chained[end] = chain
+            length += 1
+            last = end
+            inverted ^= 1
+            net = next(iter(driven.get(end, [])), None)
+            if net is None:
+                problems.append(f"chain {chain} stops at {end}, whose QN is open")
+                break
+    missing = len(scan_flops - set(chained))
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    judge("scan chains", not problems and len(lengths) == target["scan_chains"],
+          f"{len(lengths)} of {target['scan_chains']} chains traced, {len(chained)} of {len(scan_flops)} scan flops"
+          + ("; " + "; ".join(problems[:8]) if problems else ""))
+    if lengths:
+        spread = max(length for length, _ in lengths.values()) - min(length for length, _ in lengths.values())
+        judge("chain lengths", spread <= target["chain_spread"],
+              ", ".join(f"{chain}: {length}{' inverted' if inverted else ''}"
+                        for chain, (length, inverted) in sorted(lengths.items()))
+              + f"; spread {spread}, at most {target['chain_spread']}")
 
 
 def check_partition(target, settings, masters, rows, components, pins, floorplan, sites, judge):
@@ -360,6 +456,8 @@ def main():
         check_partition(target, settings, masters, rows, components, pins, args.floorplan_def, sites, judge)
     check_common(target, settings, layers, pins, wire_layers, die, judge)
     check_scan(target, components, listed, args.synthesized_flops, judge)
+    if "scan_chains" in target:
+        check_chains(target, components, read_connections(args.placed), judge)
 
     failed = 0
     for passed, name, detail in results:

@@ -2,10 +2,10 @@
 include = "signoff/cpr_part.limits.toml"
 design = "designs/cpr_part.json"
 
-# Placed DEF for now, and the routed one once there is one
+# Routed DEF and GDS of make final; CI's early run reads the placed DEF
 [files]
 synth = "build/cpr_part/synth/cpr_part.v"
-def = "build/cpr_part/place/cpr_part.def"
+def = "build/cpr_part/final/cpr_part.def"
 gds = "build/cpr_part/final.gds"
 
 [[mode]]
@@ -46,6 +46,12 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# Test mode: the clock gates take their test enable from scan_en
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no logic of the partition depends on test mode; the port keeps the scan interface the same at both levels"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

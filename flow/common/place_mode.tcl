@@ -52,6 +52,15 @@ if {[llength $link_ports] > 0} {
   report_checks -path_delay max -from $link_registers >> $report
 }
 
+# The slice-exchange ports, whose budget leaves 284 ps inside the top
+set slice_outputs [get_ports {slx_out*}]
+if {[llength $slice_outputs] > 0} {
+  append_line $report "\nTo the slice-exchange outputs"
+  report_checks -path_delay max -to $slice_outputs >> $report
+  append_line $report "\nFrom the slice-exchange inputs"
+  report_checks -path_delay max -from [get_ports {slx_in*}] >> $report
+}
+
 foreach failure $failures {
   puts "FAIL $mode: $failure"
 }

@@ -25,6 +25,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
+# Setup at SS, hold at SS and FF. The register files have one view, which
+# the constraints derate by 10% at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform assigns its own list over this one, so the build passes it on
 # make's command line. DFFHQx4 has no scan twin.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -56,3 +62,37 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan: eight chains of near-equal length, stitched by location once the
+# cells have their first places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_chains.tcl
+export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Clock tree
+#
+# The tree starts at the clk pin in the middle of the north edge and is
+# built of LVT buffers, with its wires estimated on M5. Its skew is held to
+# 30 ps, which keeps the port registers within 15 ps of the mean arrival
+# that the port budgets count from. The register files are hung on the
+# register tree after it is built. Timing is repaired once the constraints
+# have been read again against the built tree, with 10 ps of hold margin
+# for the flat timing of the top.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_start.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_finish.tcl
+export CTS_SDC_FILE = $(SDC_FILE)
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Routing on M2 to M6 over the cells' M1 pins. ASAP7 has no antenna rules,
+# so antenna repair finds nothing to do, and the check still runs.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
+
+# Finishing. The flow's own drop analysis is skipped, since sign-off feeds
+# the grid at the supply pins and judges the drop itself.
+export SKIP_REPORT_METRICS = 1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

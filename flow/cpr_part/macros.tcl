@@ -5,6 +5,14 @@ set ceiling [expr {$core_ly + 2.0 * ($core_uy - $core_ly) / 3.0}]
 set row_height 0.27
 set gap [expr {2 * $row_height}]
 
+# The register files' pins are M4 bars on a 0.048 um pitch, and the router
+# reaches them only on M4's tracks, which lie 0.012 um above each multiple
+# of 0.048 um. A macro's y is therefore rounded up to a multiple of 0.048 um.
+set pin_pitch 0.048
+proc on_pin_grid {y pitch} {
+  expr {round(1000 * $pitch * ceil($y / $pitch - 1e-6)) / 1000.0}
+}
+
 proc macros_of {master} {
   lsort -dictionary [lmap cell [get_cells -filter "ref_name == $master"] { get_name $cell }]
 }
@@ -22,7 +30,7 @@ set stacks [dict create \
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 dict for {edge names} $stacks {
-  set y $core_ly
+  set y [on_pin_grid $core_ly $pin_pitch]
   foreach name $names {
     set master [[$block findInst $name] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
@@ -35,7 +43,7 @@ dict for {edge names} $stacks {
       set orientation R0
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + $row_height * ceil($height / $row_height) + $gap}]
+    set y [on_pin_grid [expr {$y + $row_height * ceil($height / $row_height) + $gap}] $pin_pitch]
   }
   if {$y - $gap > $ceiling + 1e-6} {
     utl::error FLW 721 "The $edge register files reach [expr {$y - $gap}] um, above the south two thirds ($ceiling um)."

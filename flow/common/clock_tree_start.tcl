@@ -1,0 +1,35 @@
+# Ahead of the clock tree: clock wire values, and the macros' clock pins set aside
+
+# The clock is estimated as routed on its own layer. The platform's figure
+# for clock wires is more than twice the resistance of M5.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers. Their clock pins come off the clock here and are
+# hung on the register tree once it is built. The registers that share the
+# clock net with them are kept, so that a macro is hung beside an ungated
+# register.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+set ::macro_clock_neighbors {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set registers {}
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match SDF* [[$sink_inst getMaster] getName]]} {
+        lappend registers [$sink_inst getName]
+      }
+    }
+    if {[llength $registers] == 0} continue
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    foreach name $registers {
+      dict set ::macro_clock_neighbors $name 1
+    }
+    $iterm disconnect
+  }
+}
+utl::info FLW 761 "[llength $::macro_clock_pins] macro clock pins set aside, [dict size $::macro_clock_neighbors] registers share their clock."

@@ -64,3 +64,36 @@ folder.
      - not run
      - die 453.6 x 151.2 um, 60.2%
      - *Top placement*
+   * - partition scan chains stitched by location
+     - after ``f32c8ff``
+     - cpr_part
+     - global placement, repaired
+     - +17.9 (func)
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 8,829 um2, 53.2%
+     - *Partition scan chains*
+   * - partition routed, first whole sign-off
+     - after ``f32c8ff``
+     - cpr_part
+     - GDS, sign-off (netlist names, then IR failed)
+     - +23.9 (func, extracted, propagated clock)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 55.1%
+     - *Partition netlist names*, *Partition IR drop*
+   * - partition routed with the denser grid
+     - after ``f32c8ff``
+     - cpr_part
+     - GDS, sign-off
+     - +21.8 (func, extracted, propagated clock)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 55.2%
+     - *Partition clock tree and route*, *Partition IR drop*, *Partition sign-off*

@@ -1,0 +1,18 @@
+name,figure,value
+cpr_part,bench_latency_cycles,24
+cpr_part,bench_port_transfers_per_update,0.33
+cpr_part,bench_sustained_end_ns,33823.9
+cpr_part,bench_sustained_start_ns,31321.3
+cpr_part,bench_symbols_per_cycle,8
+cpr_part,cell_area_um2,4197.77
+cpr_part,core_area_um2,8828.48
+cpr_part,die_area_um2,9239.05
+cpr_part,excepted_endpoints,0
+cpr_part,exceptions,4
+cpr_part,hold_slack_ns,0.007804
+cpr_part,period_ns,0.8888
+cpr_part,power_mw,55.8055
+cpr_part,setup_slack_ns,0.021781
+cpr_part,synth_cells,27015
+cpr_part,timed_endpoints,15208
+cpr_part,wire_length_um,134875

@@ -65,7 +65,7 @@ folder.
      - die 453.6 x 151.2 um, 60.2%
      - *Top placement*
    * - partition scan chains stitched by location
-     - after ``f32c8ff``
+     - work tree before ``e1aef4d``
      - cpr_part
      - global placement, repaired
      - +17.9 (func)
@@ -76,7 +76,7 @@ folder.
      - core 8,829 um2, 53.2%
      - *Partition scan chains*
    * - partition routed, first whole sign-off
-     - after ``f32c8ff``
+     - work tree before ``e1aef4d``
      - cpr_part
      - GDS, sign-off (netlist names, then IR failed)
      - +23.9 (func, extracted, propagated clock)
@@ -87,7 +87,7 @@ folder.
      - 55.1%
      - *Partition netlist names*, *Partition IR drop*
    * - partition routed with the denser grid
-     - after ``f32c8ff``
+     - ``e1aef4d``
      - cpr_part
      - GDS, sign-off
      - +21.8 (func, extracted, propagated clock)

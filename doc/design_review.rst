@@ -9,7 +9,9 @@ power virus, the history packing, the port budgets and the bump model) and
 reported only faults that they could show with a failing case. The plan was
 then corrected as stated below, and no requirement was eased. Findings R1 to
 R13 come from that review, and S1 to S5 from a second reading of the
-corrected plan.
+corrected plan. D1 to D3 are faults found during the design work that
+changed the architecture, each worked through with its failing case in the
+same way.
 
 A finding is serious where the planned design would miss a requirement or
 lose a carrier, and minor where it costs a little performance or leaves a
@@ -220,3 +222,34 @@ Phases are in units of 2 pi / 256, ``P`` is the number of test phases and
        the 578 ps from that arrival. The *Moonwort-CPR specification* states
        this under Timing.
      - Sign-off timing and clock checks on the top. Flat timing script.
+   * - D1
+     - Found in simulation of the model during design: the master of block
+       ``w + 2`` was measured against the offsets of block ``w``, so even
+       and odd blocks formed two master sequences (44, 59, 45, 58 in one
+       run), and the slice word swung with them.
+     - minor
+     - Each carrier's pilot sum is turned by its tracked phase difference
+       to carrier 0 before the sums are added, so the master follows
+       carrier 0's pilot phase. Centers never depended on the master, so
+       decisions were not affected.
+     - Model studies of continuity at master updates and of the S1 case.
+       Bench runs ``midframe`` and ``slx_misaligned``.
+   * - D2
+     - Found by the model's studies: on loss of lock the search stepped its
+       pointer past the entry it had locked on, so four corrupted pilots
+       cost a search of 255 misses (about 2,300 cycles at one pilot in 8).
+     - minor
+     - The losing miss keeps the pointer and only starts a new generation,
+       so the search locks again after three hits.
+     - Model study of four bad pilots. Bench run ``midframe_restart``.
+   * - D3
+     - Found at the top's placement: the neighbor slice's word went from
+       the pin register at the west end straight into the angle
+       computation in the middle of the band, 215 ps of wire and 680 ps of
+       logic, and missed setup by 115.6 ps.
+     - serious
+     - The slice window ends one cycle earlier (pairs ``32(w + 1)`` to
+       ``32(w + 1) + 18``), so the word reaches the estimator from a
+       register of its own. An aligned neighbor's word (at ``+ 16``) still
+       lands in the window.
+     - Top placement run record. Bench run ``slx_misaligned``.

@@ -57,3 +57,22 @@ define run-equivalence
 	SYNTH_EXE=$(SYNTH_EXE) EQCHECK_EXE=$(EQCHECK_EXE) NUM_CORES=$(NUM_CORES) \
 	  tools/eqcheck.sh $(1) $(2)
 endef
+
+# Simulation of the files $(1) with the top module $(3) and seed $(4), in the
+# folder $(2). Four states throughout, so the design starts unknown.
+define run-simulation
+	test -x "$(SIM_EXE)"
+	mkdir -p $(2)
+	printf '%s\n' $(1) > $(2)/files.f
+	$(SIM_EXE) sim -f $(2)/files.f --top $(3) --seed $(4) > $(2)/sim.log 2>&1 \
+	  || { grep -v '^ *Time:' $(2)/sim.log | tail -20; exit 1; }
+endef
+
+# Simulation of a netlist with the kit's cell models, from the file list $(1)
+# with the top module $(3), in the folder $(2). Timing paths and checks are
+# off, so the cells switch in zero time.
+define run-netlist-simulation
+	test -x "$(SIM_EXE)"
+	$(SIM_EXE) sim -nospecify -f $(1) --top $(3) > $(2)/sim.log 2>&1 \
+	  || { grep -v '^ *Time:' $(2)/sim.log | tail -20; exit 1; }
+endef

@@ -51,7 +51,8 @@ define log-time
 	echo "$(1) $$((SECONDS - start)) s" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases FORCE
+.PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases \
+  reset-check scan-shift FORCE
 all: place
 
 # Partition abstract for the top (PART_ABSTRACT_DIR in its config): the LEF
@@ -340,3 +341,30 @@ ci:
 # Testbench cases, written by the reference model
 cases:
 	python3 model/gen_cases.py tests/cases
+
+# Four-state reset check of the top, on its RTL with the macro models
+RESET_CHECK_DIR = build/reset_check
+RESET_CHECK_SEED ?= 1
+RESET_CHECK_FILES = $(shell python3 -c 'import json; print(*json.load(open("designs/cpr_top.json"))["files"])') \
+  $(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv tests/reset_check/cpr_reset_check_tb.sv
+
+reset-check:
+	$(call run-simulation,$(RESET_CHECK_FILES),$(RESET_CHECK_DIR),cpr_reset_check_tb,$(RESET_CHECK_SEED))
+	tail -2 $(RESET_CHECK_DIR)/sim.log
+	grep -qx 'RESET CHECK PASS' $(RESET_CHECK_DIR)/sim.log
+
+# Scan shift through every chain of the routed partition, with the kit's cell
+# models renamed for the netlist's flavors and the register file models
+SCAN_SHIFT_DIR = $(BUILD_DIR)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_NAME).v
+
+scan-shift:
+	@test "$(LEVEL)" = cpr_part || { echo "The scan shift bench drives the partition: make scan-shift LEVEL=cpr_part"; exit 1; }
+	test -f $(SCAN_SHIFT_NETLIST) || { echo "The partition is not finished yet: make final LEVEL=$(LEVEL)"; exit 1; }
+	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
+	python3 tests/scan_shift/scan_setup.py --netlist $(SCAN_SHIFT_NETLIST) --top $(DESIGN_NAME) \
+	  --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(sort $(wildcard rtl/models/*.sv)) \
+	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)
+	$(call run-netlist-simulation,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_SHIFT_DIR),scan_shift_tb)
+	grep '^chain\|^PASS\|^FAIL' $(SCAN_SHIFT_DIR)/sim.log
+	grep -q '^PASS scan shift' $(SCAN_SHIFT_DIR)/sim.log

@@ -60,5 +60,18 @@ same check on the routed DEF, where hold buffers sit in some of the links,
 and it passed there too.
 
 The placed netlist was proved equal to the RTL with ``scan_en`` held at 0
-and the scan outputs removed. Not run here: a shift simulation through the
-chains, which is a script of its own.
+and the scan outputs removed.
+
+``make scan-shift LEVEL=cpr_part`` at commit ``82acecd`` shifts a pattern
+through the routed netlist's chains at 10 ns with the kit's cell models
+and finds each chain's length and polarity from its output alone:
+
+.. code-block:: text
+
+   chain 0: 451 flops, inverting
+   chain 5: 450 flops, not inverting
+   PASS scan shift: 8 chains, 3605 flops, 707 cycles at 10.0 ns
+
+It failed as it should on a copy with one scan input moved to another
+chain (chain 6 fits no length) and on a copy with the output buffers of
+chains 0 and 5 swapped. Only shifting is checked, without delays.

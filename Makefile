@@ -208,6 +208,8 @@ equivalence: $(EQ_DIR)/passed
 
 # Floorplan and scan targets held against the placed design
 FLOORPLAN_SETTINGS = CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+CHAIN_LISTING = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+PART_CHAIN_LISTING = $(if $(PART_NAME),$(PART_BUILD_DIR)/orfs/reports/$(PLATFORM)/$(PART_NAME)/base/scan_chains.txt)
 
 define check-floorplan
 	python3 scripts/check_floorplan.py --level $(LEVEL) \
@@ -215,7 +217,8 @@ define check-floorplan
 	  --lef $(SYNTH_LEF_FILES) \
 	  $(foreach name,$(FLOORPLAN_SETTINGS),--setting '$(name)=$(strip $($(name)))') \
 	  --synthesized-flops $$(awk '$$1 == "flops" {print $$2}' $(SYNTH_DIR)/summary.txt) \
-	  --plain-flops $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/plain_flops.txt
+	  --plain-flops $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/plain_flops.txt \
+	  --listing $(CHAIN_LISTING) $(if $(PART_CHAIN_LISTING),--part-listing $(PART_CHAIN_LISTING))
 endef
 
 check-floorplan: $(PLACED)/checks.txt

@@ -97,12 +97,24 @@ set_output_delay {*}$rp_clk_outside -min 0 $answer_ports
 # Scan, east edge. Chains 0 to 34 run on clk and chain 35 on rp_clk. scan_en
 # is timed on clk, and its paths to the rp_clk chain fall under the crossing
 # bound below.
-set clk_scan_inputs [get_ports {scan_en scan_mode scan_in[34:0]}]
+set clk_scan_inputs [get_ports {scan_mode scan_in[34:0]}]
 set clk_scan_outputs [get_ports {scan_out[34:0]}]
 set_input_delay {*}$clk_outside -max $half_clk $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max $half_clk $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+
+# scan_en is held by case analysis in both sign-off modes. The flow alone
+# times it, with the whole period inside, so that repair builds its buffer
+# tree for slew and load without chasing a functional-rate budget that no
+# mode asks for.
+if {$constraint_mode eq "flow"} {
+  set scan_enable_budget 0.0
+} else {
+  set scan_enable_budget $half_clk
+}
+set_input_delay {*}$clk_outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 set_input_delay {*}$rp_clk_outside -max $half_rp_clk [get_ports {scan_in[35]}]
 set_input_delay {*}$rp_clk_outside -min 0 [get_ports {scan_in[35]}]

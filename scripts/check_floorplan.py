@@ -30,8 +30,13 @@ TARGETS = {
         "plain_flops": [],
         # Chain k runs from scan_in[k] to scan_out[k], lengths within one flop
         "scan_chains": 8,
+        "own_chains": range(0, 8),
+        "chain_clocks": {"clk": range(0, 8)},
+        "chain_groups": [range(0, 8)],
         "chain_spread": 1,
-        "sync_first_stages": ["*sync*.stage1*"],
+        # The partition's reset arrives synchronized and it has one clock, so
+        # it holds no synchronizer
+        "sync_first_stages": [],
     },
     "cpr_top": {
         "aspect": 3.0,
@@ -42,8 +47,9 @@ TARGETS = {
         "partition_orientation": "N",
         "channel_max_um": 12.0,
         "strip_max_um": 12.0,
-        # Both memories are mirrored (MY), which puts their pins on the east edge
-        "macro_orientations": {"fakeram7_256x32": "FN", "fakeram7_128x64": "FN"},
+        # The pilot store faces west toward the estimator, and the coefficient
+        # store is mirrored (MY) to face east toward the coefficient reload
+        "macro_orientations": {"fakeram7_256x32": "N", "fakeram7_128x64": "FN"},
         "pin_edges": {
             "north": ["clk", "rst_n", "eq_*"],
             "south": ["dm_*"],
@@ -58,11 +64,28 @@ TARGETS = {
         # The reset synchronizers, which have an asynchronous reset and no scan twin
         "plain_flops": ["u_reset.u_sync.stage*", "u_port_front.u_reset_sync.stage*"],
         "plain_flop_count": 4,
+        # Chain k of u_partn is chain 8n + k here. Chains 32 to 34 hold the
+        # top's clk flops and 35 its rp_clk flops.
+        "scan_chains": 36,
+        "partition_chains": 8,
+        "own_chains": range(32, 36),
+        "chain_clocks": {"clk": range(0, 35), "rp_clk": range(35, 36)},
+        "chain_groups": [range(0, 32), range(32, 35)],
+        "chain_spread": 1,
+        # Each pattern must match a flop, so that a renamed synchronizer is seen
+        "sync_first_stages": ["u_reset.u_sync.stage1*", "u_port_front.u_reset_sync.stage1*",
+                              "u_port_core.u_request_sync.stage1*", "u_port_front.u_ack_sync.stage1*"],
     },
 }
 
 # DEF orientations that mirror the x axis of a cell
 X_MIRRORED = {"FN", "S"}
+
+# Cells with one input A and one output Y that a chain or a clock may pass.
+# Hold buffers are among them, since hold repair may put them on the short
+# scan hops.
+PASS_CELLS = r"(BUF|HB\d|INV|CKINV)"
+INVERTERS = r"(INV|CKINV)"
 
 
 def read_lef(paths):
@@ -214,47 +237,98 @@ def check_scan(target, components, listed, synthesized, judge):
           + ("; " + "; ".join(problems) if problems else ""))
 
 
-def check_chains(target, components, connections, judge):
+def read_listing(path):
+    """Chains of a stitching listing: number to (length, inverted, flops)."""
+    chains = {}
+    flops = None
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01])", line.strip())
+        if match:
+            flops = []
+            chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), flops)
+        elif flops is not None and line.startswith(" "):
+            flops.append(line.strip().replace("\\", ""))
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+    return chains
+
+
+def span(chains):
+    return f"chain {chains[0]}" if len(chains) == 1 else f"chains {chains[0]} to {chains[-1]}"
+
+
+def check_chains(target, components, connections, listing, part_listing, judge):
     """Traces each chain from scan_in[k] to scan_out[k] through buffers,
-    inverters and the scan flops' SI and QN pins."""
+    inverters, the scan flops' SI and QN pins and, at the top, the chains of
+    the partitions, and holds it to the stitching listing."""
     masters = {name: master for name, master, *_ in components}
     loads = {}
     driven = {}
     ports = {}
+    clock_feeds = {}
+    clock_pins = {}
+    pin_nets = {}
     for net, pins in connections.items():
         for inst, pin in pins:
             master = masters.get(inst, "")
+            pin_nets[(inst, pin)] = net
             if inst == "PIN":
                 if pin.startswith("scan_out"):
                     ports.setdefault(net, []).append(pin)
-            elif (master.startswith("SDF") and pin == "QN") or (re.match(r"(BUF|INV)", master) and pin == "Y"):
+                clock_pins.setdefault(net, pin)
+            elif (master.startswith("SDF") and pin == "QN") or (re.match(PASS_CELLS, master) and pin == "Y"):
                 driven.setdefault(inst, []).append(net)
             else:
                 loads.setdefault(net, []).append((inst, pin))
+            if (re.match(PASS_CELLS, master) and pin == "Y") or (master.startswith("ICG") and pin == "GCLK"):
+                clock_feeds[net] = (inst, "CLK" if master.startswith("ICG") else "A")
+
+    def clock_of(inst, pin):
+        """The port that reaches a clock pin through buffers, inverters and clock gates."""
+        net = pin_nets.get((inst, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in clock_pins:
+                return clock_pins[net]
+            if net not in clock_feeds:
+                return None
+            net = pin_nets.get(clock_feeds[net])
+        return None
 
     def follow(net, inverted, seen):
-        """The SI pins and scan outputs that a net reaches through buffers and inverters."""
+        """The SI pins, partition scan inputs and scan outputs that a net
+        reaches through buffers and inverters."""
         found = []
         for inst, pin in loads.get(net, []):
             master = masters.get(inst, "")
             if master.startswith("SDF") and pin == "SI":
                 found.append((inst, inverted))
-            elif re.match(r"(BUF|INV)", master) and pin == "A" and inst not in seen:
+            elif master == target.get("partition") and pin.startswith("scan_in["):
+                found.append((f"{inst}/{pin}", inverted))
+            elif re.match(PASS_CELLS, master) and pin == "A" and inst not in seen:
                 seen.add(inst)
                 for next_net in driven.get(inst, []):
-                    found += follow(next_net, inverted ^ master.startswith("INV"), seen)
+                    found += follow(next_net, inverted ^ bool(re.match(INVERTERS, master)), seen)
         return found + [(port, inverted) for port in ports.get(net, [])]
 
+    flop_names = [name for name, master, *_ in components if re.match(r"(DFF|DHL|DLL|SDF)", master)]
     scan_flops = {name for name, master, *_ in components if master.startswith("SDF")}
+    expected_clock = {chain: clock for clock, chains in target["chain_clocks"].items() for chain in chains}
+    per_part = target.get("partition_chains")
     chained = {}
-    lengths = {}
+    traced = {}
     problems = []
+    clock_problems = []
+    end_problems = []
     for chain in range(target["scan_chains"]):
         start = f"scan_in[{chain}]"
         if start not in connections:
             problems.append(f"no port {start}")
             continue
-        net, inverted, length, seen = start, 0, 0, set()
+        net, inverted, length, seen, flops, last = start, 0, 0, set(), [], None
         while True:
             reached = follow(net, inverted, seen)
             if len(reached) != 1:
@@ -264,33 +338,122 @@ def check_chains(target, components, connections, judge):
             if end.startswith("scan_out"):
                 if end != f"scan_out[{chain}]":
                     problems.append(f"chain {chain} ends at {end}")
-                elif length and any(fnmatch.fnmatch(last, pattern) for pattern in target["sync_first_stages"]):
-                    problems.append(f"chain {chain} ends on the synchronizer stage {last}")
-                lengths[chain] = (length, inverted)
+                    break
+                if last and any(fnmatch.fnmatch(last, pattern) for pattern in target["sync_first_stages"]):
+                    end_problems.append(f"chain {chain} ends on the synchronizer stage {last}")
+                traced[chain] = (length, inverted, flops)
                 break
+
+            # A partition's chain, taken from the partition's listing
+            if "/" in end:
+                inst, pin = end.split("/")
+                bit = int(re.fullmatch(r"scan_in\[(\d+)\]", pin).group(1))
+                carrier = re.fullmatch(r"u_part(\d+)", inst)
+                if not carrier or per_part * int(carrier.group(1)) + bit != chain:
+                    problems.append(f"chain {chain} enters {inst} at {pin}")
+                    break
+                if end in chained:
+                    problems.append(f"{end} on chains {chained[end]} and {chain}")
+                    break
+                chained[end] = chain
+                if part_listing is None or bit not in part_listing:
+                    problems.append(f"chain {chain}: no listing of {inst} chain {bit}")
+                    break
+                part_length, part_inverted, part_flops = part_listing[bit]
+                length += part_length
+                inverted ^= part_inverted
+                flops.append(end)
+                last = part_flops[-1] if part_flops else None
+                clock = clock_of(inst, "clk")
+                if clock != expected_clock.get(chain):
+                    clock_problems.append(f"chain {chain}: {inst} on {clock}, target {expected_clock.get(chain)}")
+                net = pin_nets.get((inst, f"scan_out[{bit}]"))
+                if net is None:
+                    problems.append(f"chain {chain} stops at {inst} scan_out[{bit}], which is open")
+                    break
+                continue
+
             if end in chained:
                 problems.append(f"{end} on chains {chained[end]} and {chain}")
                 break
             chained[end] = chain
             length += 1
+            flops.append(end)
             last = end
             inverted ^= 1
+            clock = clock_of(end, "CLK")
+            if clock != expected_clock.get(chain):
+                clock_problems.append(f"chain {chain}: {end} on {clock}, target {expected_clock.get(chain)}")
             net = next(iter(driven.get(end, [])), None)
             if net is None:
                 problems.append(f"chain {chain} stops at {end}, whose QN is open")
                 break
+    inputs = [re.fullmatch(r"scan_in\[(\d+)\]", net) for net in connections]
+    extra = [bit for bit in inputs if bit and int(bit.group(1)) >= target["scan_chains"]]
+    if extra:
+        problems.append(f"{len(extra)} scan inputs beyond chain {target['scan_chains'] - 1}")
     missing = len(scan_flops - set(chained))
     if missing:
         problems.append(f"{missing} scan flops on no chain")
-    judge("scan chains", not problems and len(lengths) == target["scan_chains"],
-          f"{len(lengths)} of {target['scan_chains']} chains traced, {len(chained)} of {len(scan_flops)} scan flops"
-          + ("; " + "; ".join(problems[:8]) if problems else ""))
-    if lengths:
-        spread = max(length for length, _ in lengths.values()) - min(length for length, _ in lengths.values())
-        judge("chain lengths", spread <= target["chain_spread"],
+    judge("scan chains", not problems and len(traced) == target["scan_chains"],
+          f"{len(traced)} of {target['scan_chains']} chains traced, {len(scan_flops & set(chained))} of "
+          f"{len(scan_flops)} scan flops" + ("; " + "; ".join(problems[:8]) if problems else ""))
+
+    if len(clock_problems) > 8:
+        clock_problems[8:] = [f"{len(clock_problems) - 8} more"]
+    judge("chain clocks", not clock_problems and bool(traced),
+          ", ".join(f"{clock} on {span(chains)}" for clock, chains in target["chain_clocks"].items())
+          + ("; " + "; ".join(clock_problems) if clock_problems else ""))
+
+    # Each pattern must still name a flop, or a renamed synchronizer would pass unseen
+    unmatched = [pattern for pattern in target["sync_first_stages"]
+                 if not any(fnmatch.fnmatch(name, pattern) for name in flop_names)]
+    judge("chain ends", not end_problems and not unmatched and bool(traced),
+          (f"no chain ends on {len(target['sync_first_stages'])} synchronizer first stages"
+           if target["sync_first_stages"] else "no synchronizer at this level")
+          + ("; " + "; ".join(end_problems) if end_problems else "")
+          + (f"; no flop matches {', '.join(unmatched)}" if unmatched else ""))
+
+    # The level's own chains against the stitching listing, flop by flop
+    listed = []
+    if listing is None:
+        listed.append("no listing")
+    else:
+        own = set(target["own_chains"])
+        if set(listing) != own:
+            listed.append(f"listing holds chains {sorted(listing)}, target {sorted(own)}")
+        for chain in sorted(own & set(listing) & set(traced)):
+            length, inverted, flops = listing[chain]
+            if len(flops) != length or inverted != length % 2:
+                listed.append(f"chain {chain} listed as length {length} inverted {inverted} with {len(flops)} flops")
+            elif traced[chain][2] != flops:
+                at = next((index for index, pair in enumerate(zip(traced[chain][2], flops)) if pair[0] != pair[1]),
+                          min(len(flops), len(traced[chain][2])))
+                listed.append(f"chain {chain} differs from its listing at flop {at}")
+            elif traced[chain][1] != inverted:
+                listed.append(f"chain {chain} traced {'inverted' if traced[chain][1] else 'not inverted'}")
+    if per_part:
+        if part_listing is None:
+            listed.append("no partition listing")
+        elif sorted(part_listing) != list(range(per_part)) or any(
+                len(flops) != length for length, _, flops in part_listing.values()):
+            listed.append(f"partition listing holds chains {sorted(part_listing)} or miscounts its flops")
+    judge("chain listing", not listed,
+          f"{span(target['own_chains'])} flop by flop"
+          + (f", partition chains 0 to {per_part - 1} by length" if per_part else "")
+          + ("; " + "; ".join(listed[:8]) if listed else ""))
+
+    if traced:
+        spreads = []
+        for group in target["chain_groups"]:
+            lengths = [traced[chain][0] for chain in group if chain in traced]
+            spreads.append(max(lengths) - min(lengths) if len(lengths) == len(group) else None)
+        judge("chain lengths", all(spread is not None and spread <= target["chain_spread"] for spread in spreads),
               ", ".join(f"{chain}: {length}{' inverted' if inverted else ''}"
-                        for chain, (length, inverted) in sorted(lengths.items()))
-              + f"; spread {spread}, at most {target['chain_spread']}")
+                        for chain, (length, inverted, _) in sorted(traced.items()))
+              + "; spread " + ", ".join(f"{'-' if spread is None else spread} over {span(group)}"
+                                        for spread, group in zip(spreads, target["chain_groups"]))
+              + f", at most {target['chain_spread']}")
 
 
 def check_partition(target, settings, masters, rows, components, pins, floorplan, sites, judge):
@@ -435,6 +598,8 @@ def main():
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of a layout setting")
     parser.add_argument("--synthesized-flops", type=int, required=True)
     parser.add_argument("--plain-flops", required=True, help="flops that the scan swap left plain, one a line")
+    parser.add_argument("--listing", required=True, help="chain listing of the stitching")
+    parser.add_argument("--part-listing", help="chain listing of the partition, for the top")
     args = parser.parse_args()
 
     if args.level not in TARGETS:
@@ -456,8 +621,14 @@ def main():
         check_partition(target, settings, masters, rows, components, pins, args.floorplan_def, sites, judge)
     check_common(target, settings, layers, pins, wire_layers, die, judge)
     check_scan(target, components, listed, args.synthesized_flops, judge)
-    if "scan_chains" in target:
-        check_chains(target, components, read_connections(args.placed), judge)
+    chain_listings = []
+    for path in (args.listing, args.part_listing):
+        try:
+            chain_listings.append(read_listing(path) if path else None)
+        except (OSError, ValueError) as error:
+            judge("listing file", False, str(error))
+            chain_listings.append(None)
+    check_chains(target, components, read_connections(args.placed), *chain_listings, judge)
 
     failed = 0
     for passed, name, detail in results:

@@ -5,10 +5,9 @@ design = "designs/cpr_top.json"
 [vars]
 part_views = "build/cpr_part/abstract"   # the partition's LEF and timing views
 
-# Placed DEF for now, and the routed one once there is one
 [files]
 synth = "build/cpr_top/synth/cpr_top.v"
-def = "build/cpr_top/place/cpr_top.def"
+def = "build/cpr_top/final/cpr_top.def"
 gds = "build/cpr_top/final.gds"
 
 [[mode]]
@@ -51,7 +50,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains are stitched after placement, and the RTL ties their outputs low"
+reason = "the top's own chains 32 to 35 are stitched after placement, and the RTL ties their outputs low"
 
 # Resets. Once the chains are stitched, the shift mode is not searched for
 # crossings, so the entry names the functional mode alone.

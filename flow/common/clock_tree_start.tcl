@@ -4,16 +4,20 @@
 # for clock wires is more than twice the resistance of M5.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers. Their clock pins come off the clock here and are
-# hung on the register tree once it is built. The registers that share the
-# clock net with them are kept, so that a macro is hung beside an ungated
-# register.
+# The tree builder gives memories a tree of their own, which clocks them
+# well ahead of the registers. Their clock pins come off the clock here and
+# are hung on the register tree once it is built. The registers that share
+# the clock net with them are kept, so that a memory is hung beside an
+# ungated register. A hardened partition stays on the tree, which balances
+# it by the insertion delay of its timing view.
 set block [ord::get_db_block]
+set hung_masters [expr {[info exists ::env(CTS_HUNG_MACROS)] ? $::env(CTS_HUNG_MACROS) : "*"}]
 set ::macro_clock_pins {}
 set ::macro_clock_neighbors {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {![string match $hung_masters [$master getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue

@@ -21,7 +21,8 @@ TOP_MEMORY_LIBS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(me
 export ADDITIONAL_LEFS = $(PART_ABSTRACT_DIR)/cpr_part.lef \
                          $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(PART_ABSTRACT_DIR)/cpr_part_SS.lib $(TOP_MEMORY_LIBS)
-export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/cpr_part/final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Cells: slow corner, LVT with SLVT where timing needs it
 export CORNER = WC
@@ -65,5 +66,48 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(CONFIG_DIR)/place_repair.tcl
 
-# Reports: the platform gives M8 and M9 no resistance
+# Scan: three chains of the top's clk flops and one of its rp_clk flops,
+# stitched by location once the cells have their first places. The chains
+# of a clock share the core in columns, and each column is walked in 14
+# strips of about 10 um, because the top's flops spread across the whole
+# width. No chain may end on the first stage of a port synchronizer.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_chains.tcl
+export SCAN_CHAIN_PORTS = 32 33 34 35
+export SCAN_CHAIN_CLOCKS = clk clk clk rp_clk
+export SCAN_CHAIN_COLUMNS = 14
+export SCAN_SYNC_FIRST_STAGES = u_port_core.u_request_sync.stage1* u_port_front.u_ack_sync.stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Clock tree
+#
+# The partitions stay on the tree as sinks with the insertion delay of their
+# timing view (164 ps at SS), so the tree reaches their clock pins that much
+# ahead of the top's own registers. The two memories are hung on the
+# register tree after it is built, as in the partition. rp_clk gets a small
+# tree of its own. Timing is repaired against the built tree, with 10 ps of
+# hold margin for flat timing.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_start.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_finish.tcl
+export CTS_HUNG_MACROS = fakeram7_*
+export CTS_SDC_FILE = $(SDC_FILE)
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
+# global route also buffers every net into or over a partition or memory to
+# a slew far below any Liberty limit (RSZ-9972: 10,460 buffers, which
+# overflowed the channels), so the top skips it and repairs only timing, in
+# its own hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_repair.tcl
+
+# Finishing. The platform gives M8 and M9 no resistance. The flow's own
+# drop analysis is skipped, since sign-off feeds the grid at the bumps and
+# judges the drop itself.
 export PRE_FINAL_REPORT_TCL = $(CONFIG_DIR)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

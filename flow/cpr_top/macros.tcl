@@ -72,11 +72,12 @@ if {$flat_cells > $all_cells / 5} {
   utl::error FLW 115 "$flat_cells of $all_cells cells carry no module path; synthesize with the module paths kept in the names."
 }
 
-# An exclusive region with its own group: members stay inside, the rest outside
-proc make_fence {name box insts} {
+# A region with its own group. Members stay inside, and in an exclusive
+# region the rest stay outside.
+proc make_fence {name box insts {type EXCLUSIVE}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   lassign $box x1 y1 x2 y2
   odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
   set group [odb::dbGroup_create $region $name]
@@ -110,25 +111,38 @@ if {[dict size $part_left] != 4} {
   utl::error FLW 114 "Found [dict size $part_left] partitions, not 4."
 }
 
-# Memories in the middle of the band. The pilot store stands over the middle
-# channel, so that the equalizer registers above the partitions run
-# unbroken. The estimator lies east of it and the coefficient store west of
-# it. Both stores are mirrored, which puts their pins on the east edge,
-# toward the estimator and toward the coefficient reload in the gap between
-# the stores. Their M4 pins stay on track with the bottom edge on the 0.048 um
-# pitch.
+# Memories in the band. The pilot store is as tall as the band allows, so it
+# stands over the channel between the third and fourth partitions, where it
+# breaks no equalizer fence. It blocks the lower layers across most of the
+# band, so it must not stand in the middle, where the most wires cross.
+# East of it lie only the fourth carrier's registers and the register port.
+# The estimator lies west of it, and the pins face west toward it. The
+# coefficient store faces east toward the coefficient reload, in the gap
+# between it and the estimator. The M4 pins stay on track with the bottom
+# edge on the 0.048 um pitch.
+set eq_depth 4.32
 set sram_gap 2.16
-set middle_channel [expr {[dict get $part_left 1] + $part_width}]
 set sram_bottom [snap_up [expr {$band_bottom + $sram_gap}] 0.048]
+set pilot_channel [expr {[dict get $part_left 2] + $part_width}]
 set pilot_store [find_one_inst fakeram7_256x32]
 set pilot_width [expr {double([[$pilot_store getMaster] getWidth]) / $dbu}]
-set pilot_x [snap_down [expr {$middle_channel + ($channel_width - $pilot_width) / 2}] 0.054]
-place_fixed $pilot_store $pilot_x $sram_bottom MY
+set pilot_x [snap_down [expr {$pilot_channel + ($channel_width - $pilot_width) / 2}] 0.054]
+place_fixed $pilot_store $pilot_x $sram_bottom R0
+
+# Pilot estimator west of the pilot store, under the equalizer registers.
+# Its width follows its cell area at 55% of the region.
+set estimator [insts_matching {^u_estimator[./]}]
+set estimator_top [expr {$core_top - $eq_depth - $keep_out}]
+set estimator_bottom [expr {$band_bottom + $keep_out}]
+set estimator_width [snap_up [expr {[cell_area $estimator] / 0.55 \
+  / ($estimator_top - $estimator_bottom)}] $x_step]
+set estimator_right [expr {$pilot_x - $keep_out}]
+set estimator_left [expr {$estimator_right - $estimator_width}]
 
 set reload_gap 21.6
 set coef_store [find_one_inst fakeram7_128x64]
 set coef_width [expr {double([[$coef_store getMaster] getWidth]) / $dbu}]
-set coef_x [snap_down [expr {$pilot_x - $reload_gap - $coef_width}] $x_step]
+set coef_x [snap_down [expr {$estimator_left - $keep_out - $reload_gap - $coef_width}] $x_step]
 place_fixed $coef_store $coef_x $sram_bottom MY
 
 # Memories keep cells off their pin edge and sides, so hold buffers on the
@@ -153,7 +167,6 @@ for {set channel 0} {$channel < 3} {incr channel} {
 }
 
 # Equalizer registers along the north edge, carrier c above u_partc
-set eq_depth 4.32
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set members {}
   foreach inst [insts_matching {^u_eq[./]pair_data\\?\[}] {
@@ -181,16 +194,9 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
     [expr {$x1 + $part_width}] [expr {$part_bottom - $keep_out}]] $members
 }
 
-# Pilot estimator east of the pilot store, under the equalizer registers.
-# Its width follows its cell area at 55% of the region.
-set estimator [insts_matching {^u_estimator[./]}]
-set estimator_top [expr {$core_top - $eq_depth - $keep_out}]
-set estimator_bottom [expr {$band_bottom + $keep_out}]
-set estimator_width [snap_up [expr {[cell_area $estimator] / 0.55 \
-  / ($estimator_top - $estimator_bottom)}] $x_step]
-set estimator_left [expr {$pilot_x + $pilot_width + $keep_out}]
-make_fence estimator [list $estimator_left $estimator_bottom \
-  [expr {$estimator_left + $estimator_width}] $estimator_top] $estimator
+# The estimator's region is inclusive. It spans most of the band's height, and
+# the repeaters of the nets that cross the band east to west must stand in it.
+make_fence estimator [list $estimator_left $estimator_bottom $estimator_right $estimator_top] $estimator INCLUSIVE
 
 # Slice exchange pin registers at the west end of the band. An end fence is
 # at least 4.32 um wide, so that a row holds a few flops side by side. The

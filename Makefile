@@ -356,16 +356,24 @@ reset-check:
 	tail -2 $(RESET_CHECK_DIR)/sim.log
 	grep -qx 'RESET CHECK PASS' $(RESET_CHECK_DIR)/sim.log
 
-# Scan shift through every chain of the routed partition, with the kit's cell
-# models renamed for the netlist's flavors and the register file models
-SCAN_SHIFT_DIR = $(BUILD_DIR)/scan_shift
+# Scan shift through every chain of the routed level, with the kit's cell
+# models renamed for the netlist's flavors and the memory models. The top
+# runs flat, with the partition's routed netlist for its four instances, and
+# the expected lengths come from the stitching listings.
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
 SCAN_SHIFT_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_NAME).v
+SCAN_SHIFT_LISTING ?= $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+ifeq ($(LEVEL),cpr_top)
+SCAN_SHIFT_PART_NETLIST ?= build/cpr_part/final/cpr_part.v
+SCAN_SHIFT_PART_LISTING ?= build/cpr_part/orfs/reports/$(PLATFORM)/cpr_part/base/scan_chains.txt
+endif
+SCAN_SHIFT_PART_ARGS = $(if $(SCAN_SHIFT_PART_NETLIST),--part-netlist $(SCAN_SHIFT_PART_NETLIST) \
+  --part-listing $(SCAN_SHIFT_PART_LISTING))
 
 scan-shift:
-	@test "$(LEVEL)" = cpr_part || { echo "The scan shift bench drives the partition: make scan-shift LEVEL=cpr_part"; exit 1; }
-	test -f $(SCAN_SHIFT_NETLIST) || { echo "The partition is not finished yet: make final LEVEL=$(LEVEL)"; exit 1; }
 	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
 	python3 tests/scan_shift/scan_setup.py --netlist $(SCAN_SHIFT_NETLIST) --top $(DESIGN_NAME) \
+	  --listing $(SCAN_SHIFT_LISTING) $(SCAN_SHIFT_PART_ARGS) \
 	  --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(sort $(wildcard rtl/models/*.sv)) \
 	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)
 	$(call run-netlist-simulation,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_SHIFT_DIR),scan_shift_tb)

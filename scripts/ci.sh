@@ -29,31 +29,45 @@ signoff_step() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# Function checks of both levels and the partition flow run side by side
+# The top's function checks run beside the flows from the start. The
+# partition's run last in the flow sequence, once the layout steps have
+# freed their cores, so that the two sequences end at about the same time.
+rm -f "$out/function.result"
 (
   step lock signoff lock
   step top_function signoff_step signoff run signoff/cpr_top.toml -j 4 \
-    --only lock,design,bench,mutants --out "$out/top_function"
-  step part_function signoff_step signoff run signoff/cpr_part.toml -j 4 \
-    --only lock,design,bench,mutants --out "$out/part_function"
+    --only lock,design,bench,mutants,coverage --out "$out/top_function"
   echo "$passed $failed ${failures[*]:-}" > "$out/function.result"
 ) &
 function_job=$!
 
 step model_studies python3 model/studies.py
 step model_cases python3 model/gen_cases.py --check tests/cases
+step reset_check make reset-check
+
+# Partition through global placement, then its netlist and layout checks
 step part_place make place LEVEL=cpr_part NUM_CORES=6
 step part_equivalence make equivalence LEVEL=cpr_part
 step part_floorplan make check-floorplan LEVEL=cpr_part
+step part_scan_shift make scan-shift LEVEL=cpr_part SCAN_SHIFT_NETLIST=build/cpr_part/place/cpr_part.v
 step part_early signoff_step signoff run signoff/cpr_part.toml -j 4 \
   --early build/cpr_part/place/cpr_part.def --out "$out/part_early"
+
+# Top on the placed partition's views
 step top_place make place LEVEL=cpr_top NUM_CORES=6
 step top_floorplan make check-floorplan LEVEL=cpr_top
 step top_early signoff_step signoff run signoff/cpr_top.toml -j 4 \
   --early build/cpr_top/place/cpr_top.def --out "$out/top_early"
 
+step part_function signoff_step signoff run signoff/cpr_part.toml -j 4 \
+  --only lock,design,bench,mutants,coverage --out "$out/part_function"
+
 wait "$function_job"
-read -r function_passed function_failed function_failures < "$out/function.result" || true
+if ! read -r function_passed function_failed function_failures < "$out/function.result"; then
+  function_passed=0
+  function_failed=1
+  function_failures="function sequence, which left no result"
+fi
 passed=$((passed + function_passed))
 failed=$((failed + function_failed))
 

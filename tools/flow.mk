@@ -5,6 +5,7 @@ SYNTH_EXE ?= $(shell command -v gatesyn)
 PNR_EXE ?= $(shell command -v laypnr)
 EQCHECK_EXE ?= $(shell command -v eqcheck)
 SIM_EXE ?= $(shell command -v poppy)
+SIM_THREADS ?= 2
 
 SYNTH_VERSION = $(SYNTH_EXE) --version
 PNR_VERSION = $(PNR_EXE) -version
@@ -64,7 +65,7 @@ define run-simulation
 	test -x "$(SIM_EXE)"
 	mkdir -p $(2)
 	printf '%s\n' $(1) > $(2)/files.f
-	$(SIM_EXE) sim -f $(2)/files.f --top $(3) --seed $(4) > $(2)/sim.log 2>&1 \
+	$(SIM_EXE) sim --threads $(SIM_THREADS) -f $(2)/files.f --top $(3) --seed $(4) > $(2)/sim.log 2>&1 \
 	  || { grep -v '^ *Time:' $(2)/sim.log | tail -20; exit 1; }
 endef
 
@@ -73,6 +74,6 @@ endef
 # off, so the cells switch in zero time.
 define run-netlist-simulation
 	test -x "$(SIM_EXE)"
-	$(SIM_EXE) sim -nospecify -f $(1) --top $(3) > $(2)/sim.log 2>&1 \
+	$(SIM_EXE) sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(3) > $(2)/sim.log 2>&1 \
 	  || { grep -v '^ *Time:' $(2)/sim.log | tail -20; exit 1; }
 endef

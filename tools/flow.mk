@@ -44,6 +44,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of OpenROAD commands on the layout
 PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# Timer settings that the flat timing sources after its constraints
+FLAT_TIMER_SETUP = tools/flat_timer.tcl
+
 # Equivalence of the placed netlist $(1) with the RTL, in the folder $(2)
 define run-equivalence
 	test -x "$(EQCHECK_EXE)" && test -x "$(SYNTH_EXE)"

@@ -52,7 +52,7 @@ define log-time
 endef
 
 .PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases \
-  reset-check scan-shift FORCE
+  reset-check scan-shift signoff FORCE
 all: place
 
 # Partition abstract for the top (PART_ABSTRACT_DIR in its config): the LEF
@@ -317,10 +317,94 @@ $(FINAL_VIEWS) &: $(ROUTE_DIR)/violations.txt
 
 final: $(FINAL_VIEWS)
 
-# Pictures, drawn from the placed DEF
-image: $(PLACED)/checks.txt
-	PLACED_DEF=$(PLACED)/$(DESIGN_NAME).def LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(PLACED)/$(DESIGN_NAME).png \
+# Pictures, drawn from the placed DEF, or from the routed one with
+# IMAGE_FROM=final
+IMAGE_FROM ?= place
+IMAGE_DEF_place = $(PLACED)/$(DESIGN_NAME).def
+IMAGE_DEF_final = $(FINAL_DIR)/$(DESIGN_NAME).def
+
+image: $(if $(filter final,$(IMAGE_FROM)),$(FINAL_VIEWS),$(PLACED)/checks.txt)
+	LAYOUT_DEF=$(IMAGE_DEF_$(IMAGE_FROM)) LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(BUILD_DIR)/$(DESIGN_NAME)_$(IMAGE_FROM).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
+
+# Flat timing of the top with the routed partition linked into each copy
+# and annotated with its SPEF, in one session a mode and corner, because
+# corners loaded together mix their clock latencies. FLAT_TOP=place times
+# the placed top on wires estimated from its placement, and every figure of
+# such a run is marked as an estimate. The sessions run in the layout tool,
+# with its timer set to read the tables alone as sign-off does
+# (FLAT_TIMER_SETUP). FLAT_TIMER='sta -no_init -threads 4 -exit' times them
+# in OpenSTA instead, at about seven minutes a session, though not in shift.
+FLAT_DIR ?= $(BUILD_DIR)/flat_timing
+FLAT_TIMER ?= $(PNR_SCRIPT)
+FLAT_TIMER_SETTINGS = $(if $(findstring $(PNR_EXE),$(FLAT_TIMER)),$(FLAT_TIMER_SETUP))
+FLAT_TOP ?= final
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/$(FLAT_TOP)/$(DESIGN_NAME).v
+FLAT_TOP_DEF ?= $(PLACED)/$(DESIGN_NAME).def
+FLAT_TOP_SPEF_final = $(BUILD_DIR)/final/$(DESIGN_NAME).spef
+FLAT_TOP_SPEF_place = $(FLAT_DIR)/$(DESIGN_NAME).estimated.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SPEF_$(FLAT_TOP))
+FLAT_PARASITICS_final = extracted
+FLAT_PARASITICS_place = estimated
+FLAT_PART_NAME = cpr_part
+FLAT_PART_NETLIST ?= build/$(FLAT_PART_NAME)/final/$(FLAT_PART_NAME).v
+FLAT_PART_SPEF ?= build/$(FLAT_PART_NAME)/final/$(FLAT_PART_NAME).spef
+FLAT_PART_INSTANCES = u_part0 u_part1 u_part2 u_part3
+FLAT_SDC_DIR ?= constraints
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_MEMORIES = fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
+FLAT_MEMORY_LIBS = $(foreach memory,$(FLAT_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+FLAT_LIBS_SS = $(call corner-cell-libs,SS,$(ASAP7_USE_VT)) $(FLAT_MEMORY_LIBS)
+FLAT_LIBS_FF = $(call corner-cell-libs,FF,$(ASAP7_USE_VT)) $(FLAT_MEMORY_LIBS)
+FLAT_SCRIPT = flow/common/flat_timing.tcl
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_SCRIPT) $(FLAT_TIMER_SETTINGS) \
+  $(FLAT_SDC_DIR)/$(DESIGN_NAME).sdc $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(DESIGN_NAME).$(mode).sdc) \
+  $(FLAT_LIBS_SS) $(FLAT_LIBS_FF) $(if $(filter place,$(FLAT_TOP)),$(FLAT_TOP_DEF) $(SYNTH_LEF_FILES),$(FLAT_TOP_SPEF))
+
+.PHONY: flat-timing
+flat-timing:
+	@test "$(LEVEL)" = cpr_top || { echo "Flat timing runs on the top: make flat-timing LEVEL=cpr_top"; exit 1; }
+	test -n "$(FLAT_PARASITICS_$(FLAT_TOP))" || { echo "FLAT_TOP is final or place, not '$(FLAT_TOP)'"; exit 1; }
+	start=$$SECONDS
+	for file in $(FLAT_INPUTS); do
+	  test -s $$file || { echo "Missing input: $$file"; exit 1; }
+	done
+	$(foreach corner,$(FLAT_CORNERS),test -n "$(strip $(call corner-cell-libs,$(corner),$(ASAP7_USE_VT)))" \
+	  || { echo "No cell Liberty at $(corner)"; exit 1; };)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	export FLAT_DIR=$(FLAT_DIR) DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MAIN_CLOCK=clk \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_PARASITICS=$(FLAT_PARASITICS_$(FLAT_TOP)) \
+	  PART_NAME=$(FLAT_PART_NAME) PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
+	  PART_INSTANCES='$(FLAT_PART_INSTANCES)' FLAT_MEMORIES='$(FLAT_MEMORIES)' \
+	  FLAT_LIBS_SS='$(FLAT_LIBS_SS)' FLAT_LIBS_FF='$(FLAT_LIBS_FF)'
+	if test "$(FLAT_TOP)" = place; then
+	  FLAT_STEP=estimate TOP_DEF=$(FLAT_TOP_DEF) FLAT_LEF_FILES='$(SYNTH_LEF_FILES)' FLAT_LIBERTY='$(FLAT_LIBS_SS)' \
+	    CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+	    $(PNR_SCRIPT) $(FLAT_SCRIPT) > $(FLAT_DIR)/estimate.log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $(FLAT_DIR)/estimate.log || tail -5 $(FLAT_DIR)/estimate.log; exit 1; }
+	fi
+	status=0
+	for mode in $(FLAT_MODES); do
+	  for corner in $(FLAT_CORNERS); do
+	    libraries=FLAT_LIBS_$$corner
+	    FLAT_STEP=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$${!libraries}" \
+	      FLAT_SDC=$(FLAT_SDC_DIR)/$(DESIGN_NAME).$$mode.sdc FLAT_TIMER_SETUP=$(FLAT_TIMER_SETTINGS) \
+	      $(FLAT_TIMER) $(FLAT_SCRIPT) > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { grep -h '^FAIL\|ERROR\|Error' $(FLAT_DIR)/$${mode}_$$corner.log | head -20 \
+	           || tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }
+	  done
+	done
+	if test $$status -ne 0; then
+	  verdict="FAIL flat timing, see the reports in $(FLAT_DIR)"
+	elif test "$(FLAT_TOP)" = place; then
+	  verdict="ESTIMATE flat timing met on wires estimated from the top's placement"
+	else
+	  verdict="PASS flat timing"
+	fi
+	echo "$$verdict ($(FLAT_MODES) at $(FLAT_CORNERS), $$((SECONDS - start)) s)" >> $(FLAT_DIR)/summary.txt
+	cat $(FLAT_DIR)/summary.txt
+	test $$status -eq 0
 
 # Each level as a target of its own (make place-cpr_top). The make of a level
 # starts without the variables that the configs export, because a config sets
@@ -340,6 +424,11 @@ FORCE:
 # Continuous integration, as .ci/run calls it, without this make's exports
 ci:
 	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/ci.sh
+
+# Release: both levels rebuilt to GDS, signed off, and the project's own
+# checks, outside CI
+signoff:
+	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/signoff.sh
 
 # Testbench cases, written by the reference model
 cases:
@@ -379,3 +468,76 @@ scan-shift:
 	$(call run-netlist-simulation,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_SHIFT_DIR),scan_shift_tb)
 	grep '^chain\|^PASS\|^FAIL' $(SCAN_SHIFT_DIR)/sim.log
 	grep -q '^PASS scan shift' $(SCAN_SHIFT_DIR)/sim.log
+
+# Bump feed points of the top for sign-off, one file for each alignment of
+# the chip's bump array. The M9 straps are read from the top's floorplan DEF,
+# which holds the finished grid. A bump centred on the die's edge feeds the
+# straps under its half of the pad, as it does the neighbouring block's.
+BUMP_DEF ?= build/cpr_top/floorplan.def
+BUMP_OFFSETS = 0 25
+BUMP_OPTIONS ?= --edge-bumps
+
+.PHONY: bump-sources ir-drop vt-share
+bump-sources:
+	for offset in $(BUMP_OFFSETS); do
+	  python3 scripts/bump_sources.py --def $(BUMP_DEF) --offset $$offset $(BUMP_OPTIONS) \
+	    --output signoff/cpr_top.bumps_$$offset.toml
+	done
+
+# Static IR drop of the routed level at 1.25 times the power-virus power.
+# Cell power comes from the level's sign-off run and macro power from the
+# estimates in the limits. The top also takes the partition's run for the
+# partitions, and adds the partition's own result to its drop. The limits,
+# set at the virus power, scale with the load. Currents follow from the
+# power at the typical corner's 0.7 V, where sign-off computes it, and the
+# drop is judged as a share of the slow corner's 0.63 V.
+IR_SCALE = 1.25
+IR_SUPPLY_V = 0.7
+IR_REFERENCE_V = 0.63
+IR_DIR ?= $(BUILD_DIR)/ir
+IR_DB ?= $(RESULTS)/6_final.odb
+IR_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
+IR_PART_SIGNOFF_DIR ?= build/signoff/cpr_part
+IR_PART_RESULT ?= build/cpr_part/ir/summary.txt
+IR_POWER_ESTIMATE ?= 0
+IR_ALIGNMENTS = $(if $(filter cpr_top,$(DESIGN_NAME)),$(BUMP_OFFSETS))
+IR_LIMITS = signoff/cpr_part.limits.toml signoff/cpr_top.limits.toml
+
+ir-limit-pct = $(shell python3 -c 'import sys, tomllib; \
+  print(round(float(sys.argv[1]) * sum(tomllib.load(open(path, "rb"))["limits"]["ir_drop_pct"] for path in sys.argv[2:]), 4))' \
+  $(IR_SCALE) $(1))
+IR_MACRO_MW = $(shell python3 -c 'import sys, tomllib; \
+  print(*(f"{cell} {mw}" for path in sys.argv[1:] for cell, mw in tomllib.load(open(path, "rb"))["power"]["macro_mw"].items()))' \
+  $(IR_LIMITS))
+
+ir-drop:
+	start=$$SECONDS
+	test -f $(IR_DB) || { echo "FAIL no routed database $(IR_DB)"; exit 1; }
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)/sources
+	for offset in $(IR_ALIGNMENTS); do
+	  python3 scripts/bump_sources.py --def $(BUMP_DEF) --offset $$offset $(BUMP_OPTIONS) --format vsrc \
+	    --net VDD --volts $(IR_SUPPLY_V) --output $(IR_DIR)/sources/VDD_$$offset.vsrc
+	  python3 scripts/bump_sources.py --def $(BUMP_DEF) --offset $$offset $(BUMP_OPTIONS) --format vsrc \
+	    --net VSS --volts 0 --output $(IR_DIR)/sources/VSS_$$offset.vsrc
+	done
+	status=0
+	IR_LEVEL=$(DESIGN_NAME) IR_DB=$(IR_DB) IR_DIR=$(IR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	IR_LAYER_RC=flow/cpr_top/layer_rc.tcl IR_NETS='VDD VSS' IR_SCALE=$(IR_SCALE) \
+	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_REFERENCE_V=$(IR_REFERENCE_V) IR_MACRO_MW='$(IR_MACRO_MW)' \
+	IR_LIMIT_PCT=$(call ir-limit-pct,signoff/$(DESIGN_NAME).limits.toml) \
+	IR_TOTAL_LIMIT_PCT=$(call ir-limit-pct,$(IR_LIMITS)) \
+	IR_SIGNOFF_DIR=$(IR_SIGNOFF_DIR) IR_PART_SIGNOFF_DIR=$(IR_PART_SIGNOFF_DIR) IR_PART_NAME=cpr_part \
+	IR_PART_RESULT=$(IR_PART_RESULT) IR_POWER_ESTIMATE=$(IR_POWER_ESTIMATE) \
+	IR_ALIGNMENTS='$(IR_ALIGNMENTS)' IR_SOURCE_DIR=$(IR_DIR)/sources IR_SOURCE_LAYER=M9 IR_SPOT_SEPARATION_UM=10 \
+	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 || status=$$?
+	cat $(IR_DIR)/report.txt 2>/dev/null || true
+	test $$status -eq 0 || grep -q '^FAIL' $(IR_DIR)/report.txt 2>/dev/null || tail -5 $(IR_DIR)/ir.log
+	echo "ir-drop $$((SECONDS - start)) s"
+	test $$status -eq 0
+
+# SLVT share of the routed netlists at each level and over the whole design,
+# against the specification's limit
+VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v build/cpr_top/final/cpr_top.v
+
+vt-share:
+	python3 scripts/vt_share.py --limit-pct 25 $(VT_SHARE_NETLISTS)

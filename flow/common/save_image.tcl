@@ -1,9 +1,9 @@
-# Picture of a placed level, drawn from its DEF
+# Picture of a level, drawn from its DEF
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 # Cells, macros and pins, with the grid left out
 set view {}

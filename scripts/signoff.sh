@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Release build: both levels to GDS, the whole sign-off run of each and the
+# project's own checks; every step runs, and the summary counts them
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/release
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The sign-off command's verdict is its last line
+verdict() {
+  "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
+}
+
+# Partition, then its whole run, which the top's levels check reads
+step part_final make final LEVEL=cpr_part
+step part_signoff verdict signoff run signoff/cpr_part.toml -j 4
+step part_scan_shift make scan-shift LEVEL=cpr_part
+step part_ir_drop make ir-drop LEVEL=cpr_part
+
+# Top on the routed partition's views
+step top_final make final LEVEL=cpr_top
+step top_signoff verdict signoff run signoff/cpr_top.toml -j 3
+step top_scan_shift make scan-shift LEVEL=cpr_top
+step top_flat_timing make flat-timing LEVEL=cpr_top
+step top_ir_drop make ir-drop LEVEL=cpr_top
+
+# Whole design
+step reset_check make reset-check
+step vt_share make vt-share
+
+echo
+[ "$failed" -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -626,12 +626,52 @@ logic at the east end. The band's height is set by the 42 um pilot store. A
 south strip of at most 12 um holds the demapper registers, and each channel
 holds its exchange registers in a fence.
 
+The pilot store blocks M1 to M4 over most of the band's height, and the
+partitions block M1 to M6, so the only east-west routes past the store are
+M6 over it and the two narrow gaps above and below it. Over the middle
+channel it cut the band where the most wires cross (pilot estimator to the
+slice exchange, the register port to the coefficient store, the scan ports
+to the western partitions), and global routing overflowed there (1,709 nets
+against 881 tracks). It therefore stands over the channel between the third
+and fourth partitions, with its pins facing west toward the estimator, which
+fills the band from the middle channel to the store. The coefficient store
+stands west of the estimator, with the coefficient reload in the gap between
+them.
+
 A partition starts at 52% utilization. Its north third holds the input and
 cancellation logic next to the neighbor pins. The memories stand on the west
 and east edges in the south two thirds, flush with the edge and with their
 pins facing the logic. The window, argmin and derotation sit between them,
-and the outputs leave south. The outline is derived from the synthesized
-cell and macro area, as recorded in the run records.
+and the outputs leave south.
+
+Outline
+~~~~~~~
+
+The partition's outline follows from its synthesized area at 52%. Synthesis
+at eight test phases gives 3,673 um2 of cells with 3,605 flops, the swap to
+scan flops adds 263 um2, and the five register files take 643 um2, 4,579 um2
+in all. At 52% that asks for a core of 8,805 um2, so the core is 93.96 um
+square (1,740 sites by 348 rows, 8,829 um2) and the partition 96.12 um square
+with four rows of margin.
+
+The top's outline then follows from the row of partitions. With partition
+width and height ``Pw`` = ``Ph`` = 96.12 um, channel ``C``, end margins ``E``,
+strip ``S`` and band ``B``, the die is ``W = 2E + 4Pw + 3C`` wide and
+``H = S + Ph + B`` high, with ``W = 3H``:
+
+- ``C`` = 6.696 um: a 4.32 um fence for the 80 exchange registers between two
+  1.08 um keep-outs, rounded up so that the partition pitch is a multiple of
+  0.432 um (the M5 pitch and the site width), within the 12 um limit.
+- ``S`` = 8.64 um: the demapper registers need about 60 um2 and take a few
+  rows under a keep-out.
+- ``B`` at least 46.32 um: the 42 um pilot store with a 2.16 um gap to the
+  partitions and one to the north edge for the pins.
+
+So ``H`` = 8.64 + 96.12 + 46.32 = 151.08 um, rounded up to a whole row,
+151.2 um (band 46.44 um), and ``W`` = 453.6 um. The row of partitions and
+channels takes 404.57 um, which leaves end margins of 24.19 um (west) and
+24.84 um (east), above the least of 4.32 um. The die is 453.6 x 151.2 um,
+68,584 um2, and the partition 96.12 x 96.12 um, 9,239 um2.
 
 Timing
 ------

@@ -97,3 +97,36 @@ folder.
      - 0 router, 0 deck beyond stock
      - 55.2%
      - *Partition clock tree and route*, *Partition IR drop*, *Partition sign-off*
+   * - top, pilot store over the middle channel
+     - work tree before ``21fd68e``
+     - cpr_top
+     - global route, stopped
+     - -116.9 (flow, after the tree)
+     - n/a
+     - +10.1
+     - 1,709 nets across 881 tracks
+     - not run
+     - die 453.6 x 151.2 um
+     - *Top scan, clock tree and routing*
+   * - top, store moved, the flow's repair at global route
+     - work tree before ``21fd68e``
+     - cpr_top
+     - global route, stopped
+     - -84.0 (flow, after the tree)
+     - n/a
+     - +10.0
+     - 832 nets across 540 tracks
+     - not run
+     - die 453.6 x 151.2 um
+     - *Top scan, clock tree and routing*
+   * - top routed, first whole sign-off
+     - ``21fd68e``
+     - cpr_top
+     - GDS, sign-off (IR failed)
+     - +9.7 (func, extracted, propagated clock)
+     - 0
+     - +8.1
+     - 0
+     - 0 router
+     - die 453.6 x 151.2 um
+     - *Top scan, clock tree and routing*, *Top IR drop*

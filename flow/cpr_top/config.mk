@@ -98,9 +98,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
 # global route also buffers every net into or over a partition or memory to
-# a slew far below any Liberty limit (RSZ-9972: 10,460 buffers, which
-# overflowed the channels), so the top skips it and repairs only timing, in
-# its own hook.
+# a slew far below any Liberty limit (10,460 buffers, which overflowed the
+# channels), so the top skips it and repairs only timing, in its own hook.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_repair.tcl
 

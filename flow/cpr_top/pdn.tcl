@@ -13,13 +13,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 
 # Upper mesh over the whole die. M7 also carries the top's signals, so its
-# straps take about a tenth of its tracks. M8 and M9 carry power only. The
-# bumps are on a 50 um checkerboard at an offset of 0 or 25 um, so an M9
-# pair centred on every multiple of 25 um lies under a 16 um pad at either
-# offset.
+# straps take about a tenth of its tracks. M8 and M9 carry power only. They
+# are thin in ASAP7 (some 0.4 ohm a square) and take straps of 2 um at
+# most, so each rail gets a 2 um strap every 6.25 um on both, about a third
+# of the layer, to spread the current of the sparse bumps. A 16 um bump pad
+# then covers at least two M9 straps of each rail at any offset of the
+# chip's bump array. The first M8 pair lies over the south strip.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 10.1
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 25.0 -offset 22.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 
 # Cut pitches keep the via arrays above M6 within the spacing of V6 to V8
 add_pdn_connect -grid core -layers {M1 M2}

@@ -19,11 +19,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Register files: their supply rails are M4 across the whole macro, and
-# each one's current enters at the middle of those rails. Wide M5 straps
-# every 0.96 um cross each rail six times or more and give the M5 to M6 vias
-# twice the cuts.
+# each one's current enters at the middle of those rails. M5 straps every
+# 0.48 um cross each rail a dozen times or more. They stay 0.12 um wide,
+# because under a wider strap the via's M4 pad takes the rail's whole 96 nm
+# height, an even multiple of the M4 width, which the deck forbids.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_32x46 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.5
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.48 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}

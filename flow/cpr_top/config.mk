@@ -96,6 +96,11 @@ export CTS_SKEW_LIMIT = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The scan port paths to the western partitions cross the die and end
+# within a few ps of the period after detailed routing, either way, so the
+# repairs keep 25 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 25
+
 # Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
 # global route also buffers every net into or over a partition or memory to
 # a slew far below any Liberty limit (10,460 buffers, which overflowed the

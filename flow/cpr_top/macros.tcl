@@ -166,6 +166,18 @@ for {set channel 0} {$channel < 3} {incr channel} {
     [insts_matching "^u_channel${channel}\[./\]"]
 }
 
+# The lower halves of the channels hold no logic of their own. A repeater
+# that the repair puts there takes a net of the band 100 um down and back
+# (83 ps on a scan output that crosses the die), so the placer is kept out
+# of them. The blockage is soft, because the row-end cells stand there.
+for {set channel 0} {$channel < 3} {incr channel} {
+  set x1 [expr {[dict get $part_left $channel] + $part_width}]
+  set x2 [dict get $part_left [expr {$channel + 1}]]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [to_dbu $x1] [to_dbu $part_bottom] \
+    [to_dbu $x2] [to_dbu [expr {$part_bottom + $part_height / 2}]]]
+  $blockage setSoft
+}
+
 # Equalizer registers along the north edge, carrier c above u_partc
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set members {}

@@ -80,6 +80,11 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level's own corrections to the built tree
+if {[info exists ::env(CTS_BALANCE_TCL)]} {
+  source $::env(CTS_BALANCE_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

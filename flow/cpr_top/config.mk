@@ -82,13 +82,15 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 #
 # The partitions stay on the tree as sinks with the insertion delay of their
 # timing view (164 ps at SS), so the tree reaches their clock pins that much
-# ahead of the top's own registers. The two memories are hung on the
+# ahead of the top's own registers, and a partition that still comes out
+# early gets delay buffers at its clock pin. The two memories are hung on the
 # register tree after it is built, as in the partition. rp_clk gets a small
 # tree of its own. Timing is repaired against the built tree, with 10 ps of
 # hold margin for flat timing.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_start.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_finish.tcl
 export CTS_HUNG_MACROS = fakeram7_*
+export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -107,6 +109,10 @@ export SETUP_SLACK_MARGIN = 25
 # channels), so the top skips it and repairs only timing, in its own hook.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_repair.tcl
+
+# The last misses of the routed top are repaired on its extracted wires, by
+# the layout tool's own command (in tools/), before filling
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 
 # Finishing. The platform gives M8 and M9 no resistance. The flow's own
 # drop analysis is skipped, since sign-off feeds the grid at the bumps and

@@ -98,21 +98,12 @@ export CTS_SKEW_LIMIT = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
-# The scan port paths to the western partitions cross the die and end
-# within a few ps of the period after detailed routing, either way, so the
-# repairs keep 25 ps of setup in hand.
-export SETUP_SLACK_MARGIN = 25
-
 # Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
 # global route also buffers every net into or over a partition or memory to
 # a slew far below any Liberty limit (10,460 buffers, which overflowed the
 # channels), so the top skips it and repairs only timing, in its own hook.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_repair.tcl
-
-# The last misses of the routed top are repaired on its extracted wires, by
-# the layout tool's own command (in tools/), before filling
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 
 # Finishing. The platform gives M8 and M9 no resistance. The flow's own
 # drop analysis is skipped, since sign-off feeds the grid at the bumps and

@@ -46,11 +46,11 @@ foreach inst [$block getInsts] {
   set target [expr {$register_mean - $part_insertion}]
   set start [late_arrival $part_name/clk]
 
-  # One buffer at a time at the head of the chain. The first one's delay
-  # stands for the next.
+  # One buffer at a time at the head of the chain. A buffer with its wire
+  # adds some 33 ps at SS, and each one's delay stands for the next.
   set length 0
   set arrival $start
-  set step 20.0
+  set step 33.0
   while {$arrival + $step / 2 < $target && $length < 8} {
     set head $clock_iterm
     if {$length > 0} {

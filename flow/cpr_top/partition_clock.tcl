@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     }
     set feed [$head getNet]
     set buffer [odb::dbInst_create $block $delay_master ${part_name}_clock_delay_$length]
-    set net [odb::dbNet_create $block ${part_name}_clock_delay_$length]
+    set net [odb::dbNet_create $block ${part_name}_clock_delayed_$length]
     $net setSigType CLOCK
     $buffer setLocation $pin_x [expr {$pin_y + $length * 270}]
     $buffer setPlacementStatus PLACED

@@ -24,25 +24,33 @@ Clock tree
 
 The first tree hung the partitions like the memories, after the tree was
 built. We kept them on the tree instead, as sinks with the insertion delay of
-their views (163 ps at SS, 97 ps at FF), and hung only the two memories on
-the register tree. The tree then reaches each partition's clock pin about
-180 ps after the root, so that the partitions' registers meet the top's
-mean. From ``build/cpr_top/final/clock_SS.txt`` (extracted wires):
+their views (164 ps at SS, 99 ps at FF), and hung only the two memories on
+the register tree. The builder then joins each partition's clock pin about
+180 ps after the root. Its balance varied by some 30 ps from one build to
+the next (the partitions' registers from -28 to +13 ps of the top's mean),
+and the scan port paths to the western partitions followed it, from +14 to
+-18 ps. ``flow/cpr_top/partition_clock.tcl`` now puts a delay buffer (some
+33 ps at SS) at the clock pin of a partition that comes out more than half
+of that early, after the tree is built and before timing repair. On the
+routed top of commit ``32a3194`` (``build/cpr_top/final/clock_SS.txt``,
+extracted wires):
 
 .. code-block:: text
 
    Clock clk from port clk
-   Insertion delay (ps): min 320.6, mean 341.3, max 364.3; skew 43.7
-   Port registers: 3007, at most 23.1 ps from the mean
-     u_part0/clk  cpr_part  pin 181.9, own tree 163.2, registers 345.1, +3.8 from the clk mean
-     u_part1/clk  cpr_part  pin 165.9, own tree 163.2, registers 329.1, -12.2 from the clk mean
-     u_part2/clk  cpr_part  pin 190.8, own tree 163.2, registers 354.0, +12.7 from the clk mean
-     u_part3/clk  cpr_part  pin 188.4, own tree 163.2, registers 351.6, +10.3 from the clk mean
+   Insertion delay (ps): min 314.4, mean 343.7, max 367.5; skew 53.1
+   Port registers: 3007, at most 29.3 ps from the mean
+     u_part2/clk  cpr_part  pin 178.3, own tree 164.1, registers 342.3, -1.4 from the clk mean
+     u_part0/clk  cpr_part  pin 188.9, own tree 164.1, registers 352.9, +9.2 from the clk mean
+     u_part1/clk  cpr_part  pin 183.0, own tree 164.1, registers 347.1, +3.3 from the clk mean
+     u_part3/clk  cpr_part  pin 192.6, own tree 164.1, registers 356.6, +12.9 from the clk mean
    Clock rp_clk from port rp_clk
-   Insertion delay (ps): min 61.9, mean 67.6, max 68.6; skew 6.7
+   Insertion delay (ps): min 65.7, mean 70.2, max 71.2; skew 5.4
 
-At FF the partitions' registers lie between -7.9 and +16.4 ps of the top's
-mean (203.8 ps).
+At FF the partitions' registers lie between -2.2 and +4.9 ps of the top's
+mean (205.9 ps). The skew of 53 ps is that of all the top's registers,
+the gated branches included. The registers on port paths lie within 29.3 ps
+of the mean, and the pilot store's clock pin 37 ps after it.
 
 In the flow's own mode, ``scan_en`` was timed at half the functional period
 and its 3,095 loads missed by 218 ps after the tree, which steered repair to

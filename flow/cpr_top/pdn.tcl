@@ -14,14 +14,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 
 # Upper mesh over the whole die. M7 brings the supply down onto the
 # partitions' M6 pins and also carries the top's signals, so its straps, at
-# the widest that the rules allow, take a fifth of its tracks. M8 and M9
-# carry power only. They
-# are thin in ASAP7 (some 0.4 ohm a square) and take straps of 2 um at
-# most, so each rail gets a 2 um strap every 6.25 um on both, about a third
-# of the layer, to spread the current of the sparse bumps. A 16 um bump pad
-# then covers at least two M9 straps of each rail at any offset of the
-# chip's bump array. The first M8 pair lies over the south strip.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
+# the widest that the rules allow, take a tenth of its tracks. Straps every
+# 5.4 or 8.1 um cut the drop at the partitions by a few percent, but took so
+# much of M7 that the top's repairs turned a quarter to a third of its cells
+# to SLVT and still missed setup by 20 to 33 ps.
+#
+# M8 and M9 carry power only. They are thin in ASAP7 (some 0.4 ohm a square)
+# and take straps of 2 um at most, so each rail gets a 2 um strap every
+# 6.25 um on both, about a third of the layer, to spread the current of the
+# sparse bumps. A 16 um bump pad then covers at least two M9 straps of each
+# rail at any offset of the chip's bump array. The first M8 pair lies over
+# the south strip.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 

@@ -32,25 +32,28 @@ and the scan port paths to the western partitions followed it, from +14 to
 -18 ps. ``flow/cpr_top/partition_clock.tcl`` now puts a delay buffer (some
 33 ps at SS) at the clock pin of a partition that comes out more than half
 of that early, after the tree is built and before timing repair. On the
-routed top of commit ``32a3194`` (``build/cpr_top/final/clock_SS.txt``,
+routed top of commit ``e7a991f`` (``build/cpr_top/final/clock_SS.txt``,
 extracted wires):
 
 .. code-block:: text
 
    Clock clk from port clk
-   Insertion delay (ps): min 314.4, mean 343.7, max 367.5; skew 53.1
-   Port registers: 3007, at most 29.3 ps from the mean
-     u_part2/clk  cpr_part  pin 178.3, own tree 164.1, registers 342.3, -1.4 from the clk mean
-     u_part0/clk  cpr_part  pin 188.9, own tree 164.1, registers 352.9, +9.2 from the clk mean
-     u_part1/clk  cpr_part  pin 183.0, own tree 164.1, registers 347.1, +3.3 from the clk mean
-     u_part3/clk  cpr_part  pin 192.6, own tree 164.1, registers 356.6, +12.9 from the clk mean
+   Insertion delay (ps): min 295.2, mean 312.7, max 337.1; skew 42.0
+   Port registers: 3007, at most 24.5 ps from the mean
+     u_part3/clk  cpr_part  pin 151.8, own tree 164.1, registers 315.9, +3.2 from the clk mean
+     u_part0/clk  cpr_part  pin 162.6, own tree 164.1, registers 326.7, +14.0 from the clk mean
+     u_part1/clk  cpr_part  pin 157.2, own tree 164.1, registers 321.3, +8.6 from the clk mean
+     u_part2/clk  cpr_part  pin 183.5, own tree 164.1, registers 347.6, +34.9 from the clk mean
    Clock rp_clk from port rp_clk
-   Insertion delay (ps): min 65.7, mean 70.2, max 71.2; skew 5.4
+   Insertion delay (ps): min 65.2, mean 69.4, max 69.9; skew 4.7
 
-At FF the partitions' registers lie between -2.2 and +4.9 ps of the top's
-mean (205.9 ps). The skew of 53 ps is that of all the top's registers,
-the gated branches included. The registers on port paths lie within 29.3 ps
-of the mean, and the pilot store's clock pin 37 ps after it.
+At FF the partitions' registers lie between +1.7 and +17.3 ps of the top's
+mean (184.8 ps). The skew of 42 ps is that of all the top's registers, the
+gated branches included, and the registers on port paths lie within
+24.5 ps of the mean. Three of the partitions took a delay buffer each after
+the tree (``u_part3`` none). ``u_part2``, 18 ps short of the aim before its
+buffer and 10 ps past it after, came out 35 ps late on the routed wires,
+which the timing allows for (flat +14.4 ps at SS).
 
 In the flow's own mode, ``scan_en`` was timed at half the functional period
 and its 3,095 loads missed by 218 ps after the tree, which steered repair to

@@ -41,8 +41,10 @@ M8 and M9 now carry a 2 um strap of each rail every 6.25 um, about a third
 of each layer per rail and the densest that the rules allow (2 um at most,
 and a pitch of at least twice strap and space). A bump on the die's edge
 feeds the straps under its half of the pad. M7, which brings the supply down
-onto the partitions' M6 pins, has its straps every 5.4 um instead of
-10.8 um.
+onto the partitions' M6 pins, was tried with its straps every 5.4 um
+instead of 10.8 um. That cut the drop by up to 18%, but it took so much of
+M7's tracks that the top missed setup and turned a third of its cells to
+SLVT (see *Top scan, clock tree and routing*), so M7 stays at 10.8 um.
 
 .. list-table:: ``make ir-drop`` at 1.25 times, worst drop in mV (share of 0.63 V), the top's own cells at a stand-in density
    :header-rows: 1
@@ -62,7 +64,7 @@ onto the partitions' M6 pins, has its straps every 5.4 um instead of
      - 4.24 (0.67%)
      - 4.36 (0.69%)
      - 3.91 (0.62%)
-   * - and M7 every 5.4 um
+   * - and M7 every 5.4 um (not kept)
      - 3.28 (0.52%)
      - 3.17 (0.50%)
      - 4.06 (0.65%)
@@ -77,7 +79,7 @@ With the new grid they are the estimator's cells in the band above
 
 Sign-off, with its double count, read the second grid at the 25 um
 alignment as VDD within the limit and VSS at 2.03% (14.2 mV at ``u_part2``),
-just over 2.0%. The M7 change followed from that run.
+just over 2.0%.
 
 Unchecked
 ---------

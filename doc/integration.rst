@@ -32,12 +32,15 @@ kept in the repository.
      - ``cpr_top``, ``cpr_part``
      - The top's GDS has the four partitions merged in.
    * - LEF abstract
-     - ``cpr_top``, ``cpr_part``
-     - Pins, blockages and the supply straps.
+     - ``cpr_part`` (``make abstract LEVEL=cpr_top``)
+     - Pins, blockages and the supply straps. The top's own LEF is not
+       built yet.
    * - Liberty
-     - ``cpr_top``, ``cpr_part``
-     - SS (0.63 V, 100 C) and FF, one file per corner, each written in a
-       session of its own.
+     - ``cpr_part``
+     - SS (0.63 V, 100 C), FF and TT, one file per corner, each written in a
+       session of its own from constraints without port drivers. The top's
+       own views are not built yet, since its constraints have no mode
+       without port drivers.
    * - Verilog netlist
      - ``cpr_top``, ``cpr_part``
      - The top's netlist instantiates ``cpr_part`` four times and the two

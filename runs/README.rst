@@ -122,11 +122,66 @@ folder.
    * - top routed, first whole sign-off
      - ``21fd68e``
      - cpr_top
-     - GDS, sign-off (IR failed)
+     - GDS, sign-off (IR and DRC failed)
      - +9.7 (func, extracted, propagated clock)
      - 0
      - +8.1
      - 0
-     - 0 router
+     - 0 router, 835 deck (M4.W.3, inside the partitions)
      - die 453.6 x 151.2 um
      - *Top scan, clock tree and routing*, *Top IR drop*
+   * - top, M8 and M9 a third per rail, edge bumps
+     - ``4136d39``
+     - cpr_top
+     - GDS, sign-off up to IR (stopped)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - die 453.6 x 151.2 um
+     - *Top IR drop* (VSS 2.03%)
+   * - partition, register-file straps 0.12 um
+     - ``d9f4223``
+     - cpr_part
+     - GDS, sign-off
+     - +19.7 (func, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - cells 4,196.9 um2 in a core of 8,828.5 um2
+     - *Partition sign-off*, *Top sign-off*
+   * - top, M7 every 5.4 um (three builds)
+     - ``206b16f`` to ``32a3194``
+     - cpr_top
+     - GDS, flat timing
+     - -18.2 to -35.5 (flat, func)
+     - to -97.6
+     - -5.9 (FF, flat)
+     - 0
+     - 0 router
+     - SLVT 32.9% of the top's cells
+     - *Top IR drop*, *Top scan, clock tree and routing*
+   * - top, M7 every 8.1 um
+     - work tree after ``32a3194``
+     - cpr_top
+     - GDS, flat timing
+     - -19.9 (flat, func)
+     - n/a
+     - -13.5 (FF, flat)
+     - 0
+     - 0 router
+     - SLVT 25.4% of the top's cells
+     - *Top IR drop*
+   * - top, M7 every 10.8 um, final
+     - ``e7a991f``
+     - cpr_top
+     - GDS, whole sign-off (IR failed)
+     - +36.2 (sign-off), +14.4 (flat)
+     - 0
+     - +9.0 (sign-off), +9.0 (flat, FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - SLVT 23.4% of the top's cells
+     - *Top sign-off*

@@ -101,3 +101,46 @@ final``; the layout is the same (the DEF was byte for byte equal on a
 rebuild), but the file's bytes are not. On the rebuilt GDS, drc, lvs and
 routing were run again alone and passed. The top's levels check still needs
 a whole partition run on the GDS that it reads.
+
+Register-file straps
+--------------------
+
+The top's DRC, which checks five times as many windows of the partitions as
+the partition's own run, found 835 markers of M4.W.3 (an M4 shape whose
+height is an even multiple of the M4 width) over the register files: under
+the 0.216 um M5 straps of the register-file grid, the M4 pads of the vias
+took the whole 96 nm height of the files' supply rails. The straps are now
+0.12 um wide and twice as many (every 0.48 um), and the pads 24 nm high.
+The partition was built again (commit ``d9f4223``) and signed off whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout (``e1aef4d``)
+     - Register-file straps (``d9f4223``)
+   * - setup at SS, func
+     - +21.8 ps
+     - +19.7 ps
+   * - hold at FF
+     - +7.8 ps
+     - +7.5 ps
+   * - IR drop at the virus power, VDD / VSS
+     - 0.28% / 0.29%
+     - 0.31% / 0.30%
+   * - IR drop at 1.25 times, macros at the estimates (``make ir-drop``)
+     - not run
+     - 0.40% / 0.46% (limit 0.5%)
+   * - clock skew, latency
+     - 8.5 ps, 164 ps
+     - 7.8 ps, 164 ps
+   * - cells, SLVT share
+     - 29,974, 13.7%
+     - 29,978, 14.3%
+   * - DRC beyond the stock rules, stock markers
+     - 0
+     - 0, 21,607

@@ -52,15 +52,24 @@ define log-time
 endef
 
 .PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases \
-  reset-check scan-shift signoff FORCE
+  reset-check scan-shift signoff handoff FORCE
 all: place
 
-# Partition abstract for the top (PART_ABSTRACT_DIR in its config): the LEF
-# and a timing view of each corner, in one session a corner. The views come
-# from the routed partition and its extracted SPEF once it has been
+# A level's LEF and its timing view at each corner, in one session a corner,
+# from the level's SDC in its view mode, which has no port drivers. $(1) is
+# the corner, $(2) its Liberty files and $(3) the folder, and the exported
+# variables VIEW_* name the rest.
+define write-view
+	VIEW_CORNER=$(1) VIEW_LIB_FILES='$(2)' \
+	  $(PNR_SCRIPT) flow/common/write_views.tcl > $(3)/$(1).log 2>&1 \
+	  || { grep -h 'ERROR\|Error' $(3)/$(1).log || tail -5 $(3)/$(1).log; exit 1; }
+	grep -h 'FLW-080[24]' $(3)/$(1).log
+endef
+
+# Partition abstract for the top (PART_ABSTRACT_DIR in its config). The views
+# come from the routed partition and its extracted SPEF once it has been
 # finished, and from its placement until then (PART_SOURCE=place or final
-# chooses). The partition's SDC is read in its view mode, which has no port
-# drivers.
+# chooses).
 ifeq ($(LEVEL),cpr_top)
 PART_NAME = cpr_part
 PART_BUILD_DIR = build/$(PART_NAME)
@@ -78,7 +87,6 @@ PART_MEMORY_LIBS = $(foreach memory,fakeregfile_32x46 fakeregfile_64x64,$(PLATFO
 PART_LIBS_SS = $(call corner-cell-libs,SS,LVT SLVT) $(PART_MEMORY_LIBS)
 PART_LIBS_FF = $(call corner-cell-libs,FF,LVT SLVT) $(PART_MEMORY_LIBS)
 PART_LIBS_TT = $(call corner-cell-libs,TT,LVT SLVT) $(PART_MEMORY_LIBS)
-PART_ABSTRACT_SCRIPT = flow/cpr_top/part_abstract.tcl
 PART_VIEWS = $(PART_ABSTRACT_DIR)/$(PART_NAME).lef $(PART_ABSTRACT_DIR)/$(PART_NAME)_SS.lib \
   $(PART_ABSTRACT_DIR)/$(PART_NAME)_FF.lib $(PART_ABSTRACT_DIR)/$(PART_NAME)_TT.lib
 
@@ -91,24 +99,17 @@ $(PART_SPEF_final):
 	exit 1
 
 $(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
-	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) $(PART_ABSTRACT_SCRIPT) $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $$($(PNR_VERSION))")
-
-define write-part-view
-	PART_CORNER=$(1) PART_LIB_FILES='$(PART_LIBS_$(1))' \
-	  $(PNR_SCRIPT) $(PART_ABSTRACT_SCRIPT) > $(PART_ABSTRACT_DIR)/$(1).log 2>&1 \
-	  || { grep -h 'ERROR\|Error' $(PART_ABSTRACT_DIR)/$(1).log || tail -5 $(PART_ABSTRACT_DIR)/$(1).log; exit 1; }
-	grep -h 'FLW-080[24]' $(PART_ABSTRACT_DIR)/$(1).log
-endef
+	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $$($(PNR_VERSION))")
 
 $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	start=$$SECONDS
 	rm -rf $(PART_ABSTRACT_DIR) && mkdir -p $(PART_ABSTRACT_DIR) $(BUILD_DIR)
-	export PART_ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PART_DB=$(abspath $(PART_DB)) \
-	  PART_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PART_SPEF=$(if $(PART_SPEF),$(abspath $(PART_SPEF)))
-	$(call write-part-view,SS)
-	$(call write-part-view,FF)
-	$(call write-part-view,TT)
+	export VIEW_NAME=$(PART_NAME) VIEW_DIR=$(PART_ABSTRACT_DIR) VIEW_DB=$(abspath $(PART_DB)) \
+	  VIEW_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF=$(if $(PART_SPEF),$(abspath $(PART_SPEF)))
+	$(call write-view,SS,$(PART_LIBS_SS),$(PART_ABSTRACT_DIR))
+	$(call write-view,FF,$(PART_LIBS_FF),$(PART_ABSTRACT_DIR))
+	$(call write-view,TT,$(PART_LIBS_TT),$(PART_ABSTRACT_DIR))
 	$(call log-time,partition-abstract)
 
 abstract: $(PART_VIEWS)
@@ -316,6 +317,36 @@ $(FINAL_VIEWS) &: $(ROUTE_DIR)/violations.txt
 	$(call log-time,final)
 
 final: $(FINAL_VIEWS)
+
+# Hand-off views of the routed level: GDS, LEF, the timing view at each
+# corner, netlist, SPEF, and the constraints of each mode as written out on
+# the routed database. A top's views link the partition's of the same corner.
+HANDOFF_DIR = build/handoff/$(DESIGN_NAME)
+handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
+HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl
+
+$(HANDOFF_DIR)/manifest.txt: $(FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
+	start=$$SECONDS
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/log
+	export VIEW_NAME=$(DESIGN_NAME) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_DB=$(abspath $(RESULTS)/6_final.odb) \
+	  VIEW_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).spef)
+	$(call write-view,SS,$(call handoff-libs,SS),$(HANDOFF_DIR)/log)
+	$(call write-view,FF,$(call handoff-libs,FF),$(HANDOFF_DIR)/log)
+	$(call write-view,TT,$(call handoff-libs,TT),$(HANDOFF_DIR)/log)
+	rm -f $(HANDOFF_DIR)/$(DESIGN_NAME)_*.sdc
+	for sdc in $(MODE_SDC_FILES); do
+	  mode=$$(basename $$sdc .sdc)
+	  VIEW_LIB_FILES='$(call handoff-libs,SS)' VIEW_MODE_SDC=$$sdc VIEW_OUT=$(abspath $(HANDOFF_DIR))/$$mode.sdc \
+	    $(PNR_SCRIPT) flow/common/write_mode_sdc.tcl > $(HANDOFF_DIR)/log/$$mode.log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $(HANDOFF_DIR)/log/$$mode.log || tail -5 $(HANDOFF_DIR)/log/$$mode.log; exit 1; }
+	done
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).def $(HANDOFF_DIR)/
+	(cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^log$$\|^manifest')) > $@.next
+	mv $@.next $@
+	$(call log-time,handoff)
+
+handoff: $(HANDOFF_DIR)/manifest.txt
 
 # Pictures, drawn from the placed DEF, or from the routed one with
 # IMAGE_FROM=final

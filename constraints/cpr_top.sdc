@@ -2,7 +2,8 @@
 
 # The mode files set ::sdc_mode to func or shift and source this file. Read
 # alone, as the flow reads it, the file gives the functional clocks with the
-# scan pins left free, so that repair also sees the shift paths.
+# scan pins left free, so that repair also sees the shift paths. The mode
+# view is func without the port drivers and loads, for the timing views.
 set constraint_mode flow
 if {[info exists ::sdc_mode]} {
   set constraint_mode $::sdc_mode
@@ -26,7 +27,7 @@ set_clock_uncertainty -setup 27 [get_clocks rp_clk]
 set_clock_uncertainty -hold 8 [get_clocks rp_clk]
 
 # Scan straps
-if {$constraint_mode eq "func"} {
+if {$constraint_mode in {func view}} {
   # Functional mode holds the chains and the clock-gate test enables off
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode leaves the test mode off
@@ -48,8 +49,10 @@ set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+if {$constraint_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

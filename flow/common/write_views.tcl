@@ -1,18 +1,18 @@
-# Partition abstract: LEF and the timing view of one corner
+# LEF and the timing view of one corner, for a level's integration
 #
 # Run once a corner, each in a session of its own. With two corners loaded,
-# the fast view takes the slow clock-to-output and hides hold misses at the
-# top.
+# the fast view takes the slow clock-to-output and hides hold misses one
+# level up.
 
-set part_name cpr_part
-set corner $::env(PART_CORNER)
-set out_dir $::env(PART_ABSTRACT_DIR)
+set view_name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
 
-foreach lib_file $::env(PART_LIB_FILES) {
+foreach lib_file $::env(VIEW_LIB_FILES) {
   read_liberty $lib_file
 }
-read_db $::env(PART_DB)
+read_db $::env(VIEW_DB)
 
 # Once the tree is built, its delay belongs in the view
 set clock_loads [get_pins -quiet -filter "direction == input" \
@@ -28,8 +28,8 @@ foreach pin $clock_loads {
 # The view mode of the constraints has no port drivers. A driver on the clock
 # port would be counted into every arc of the view.
 set ::sdc_mode view
-read_sdc $::env(PART_SDC)
-set written_sdc $out_dir/${part_name}_$corner.sdc
+read_sdc $::env(VIEW_SDC)
+set written_sdc $out_dir/${view_name}_$corner.sdc
 write_sdc $written_sdc
 set sdc_channel [open $written_sdc]
 set sdc_text [read $sdc_channel]
@@ -39,8 +39,8 @@ if {[regexp -line {^\s*set_driving_cell.*$} $sdc_text line]} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
-  read_spef $::env(PART_SPEF)
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
@@ -64,12 +64,12 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   }
 }
 
-set lib_file $out_dir/${part_name}_$corner.lib
-write_timing_model -library_name ${part_name}_$corner $lib_file
+set lib_file $out_dir/${view_name}_$corner.lib
+write_timing_model -library_name ${view_name}_$corner $lib_file
 
-# The model has no arc to a constant output, so the top would count it as an
-# unconstrained endpoint. Each such pin gets its value as its function, which
-# the top's timing then takes as a constant, as it does for a tie cell.
+# The model has no arc to a constant output, so the level above would count
+# it as an unconstrained endpoint. Each such pin gets its value as its
+# function, which timing then takes as a constant, as it does for a tie cell.
 set lib_channel [open $lib_file]
 set lib_text [read $lib_channel]
 close $lib_channel
@@ -87,5 +87,5 @@ puts -nonewline $lib_channel $lib_text
 close $lib_channel
 utl::info FLW 804 "[dict size $constant_outputs] outputs are constant in the view: [lsort -dictionary [dict keys $constant_outputs]]"
 
-write_abstract_lef -bloat_occupied_layers $out_dir/$part_name.lef
-utl::info FLW 802 "Wrote the $corner view and the LEF of $part_name (clock tree [expr {$::clock_tree_built ? "built" : "ideal"}])."
+write_abstract_lef -bloat_occupied_layers $out_dir/$view_name.lef
+utl::info FLW 802 "Wrote the $corner view and the LEF of $view_name (clock tree [expr {$::clock_tree_built ? "built" : "ideal"}])."

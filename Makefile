@@ -52,7 +52,7 @@ define log-time
 endef
 
 .PHONY: all synth floorplan place cts grt route final abstract equivalence check-floorplan image clean ci cases \
-  reset-check scan-shift signoff handoff FORCE
+  reset-check scan-shift signoff macro-views handoff FORCE
 all: place
 
 # A level's LEF and its timing view at each corner, in one session a corner,
@@ -464,6 +464,18 @@ signoff:
 # Testbench cases, written by the reference model
 cases:
 	python3 model/gen_cases.py tests/cases
+
+# Memory views for sign-off, without the kit's placeholder power, so that
+# each macro's power is the specification's estimate alone
+MACRO_VIEW_DIR = build/views
+KIT_MEMORY_VIEWS = $(foreach memory,fakeregfile_32x46 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64, \
+  $(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+MACRO_VIEWS = $(addprefix $(MACRO_VIEW_DIR)/,$(notdir $(KIT_MEMORY_VIEWS)))
+
+$(MACRO_VIEWS) &: scripts/macro_power_views.py $(KIT_MEMORY_VIEWS)
+	python3 scripts/macro_power_views.py --out $(MACRO_VIEW_DIR) $(KIT_MEMORY_VIEWS)
+
+macro-views: $(MACRO_VIEWS)
 
 # Four-state reset check of the top, on its RTL with the macro models
 RESET_CHECK_DIR = build/reset_check

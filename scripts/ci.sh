@@ -29,11 +29,17 @@ signoff_step() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# Memory views that sign-off reads for power
+step macro_views make macro-views
+
 # The top's function checks run beside the flows from the start. The
 # partition's run last in the flow sequence, once the layout steps have
 # freed their cores, so that the two sequences end at about the same time.
 rm -f "$out/function.result"
 (
+  passed=0
+  failed=0
+  failures=()
   step lock signoff lock
   step top_function signoff_step signoff run signoff/cpr_top.toml -j 4 \
     --only lock,design,bench,mutants,coverage --out "$out/top_function"

@@ -30,6 +30,9 @@ verdict() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
+# Memory views for sign-off's power
+step macro_views make macro-views
+
 # Partition, then its whole run, which the top's levels check reads
 step part_final make final LEVEL=cpr_part
 step part_handoff make handoff LEVEL=cpr_part

@@ -30,21 +30,28 @@ workload = "test=virus"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
+# The kit's memories take run-time views without its placeholder power
+# (make macro-views), so that power.macro_mw, the specification's estimate,
+# is their whole power
 [[macro]]
 name = "fakeregfile_32x46"
+lib = "build/views/fakeregfile_32x46.lib"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/views/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # The top's memories, which the top-level bench builds around the partition
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/views/fakeram7_256x32.lib"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/views/fakeram7_128x64.lib"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 # Test mode: the clock gates take their test enable from scan_en

@@ -32,20 +32,27 @@ lef = "$part_views/cpr_part.lef"
 gds = "build/cpr_part/final.gds"
 lib = { SS = "$part_views/cpr_part_SS.lib", TT = "$part_views/cpr_part_TT.lib", FF = "$part_views/cpr_part_FF.lib" }
 
+# The kit's memories take run-time views without its placeholder power
+# (make macro-views), so that power.macro_mw, the specification's estimate,
+# is their whole power
 [[macro]]
 name = "fakeregfile_32x46"
+lib = "build/views/fakeregfile_32x46.lib"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/views/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/views/fakeram7_256x32.lib"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/views/fakeram7_128x64.lib"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[inserted]]

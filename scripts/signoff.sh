@@ -36,14 +36,14 @@ step macro_views make macro-views
 # Partition, then its whole run, which the top's levels check reads
 step part_final make final LEVEL=cpr_part
 step part_handoff make handoff LEVEL=cpr_part
-step part_signoff verdict signoff run signoff/cpr_part.toml -j 4
+step part_signoff verdict signoff run signoff/cpr_part.toml -j 6
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
 # Top on the routed partition's views
 step top_final make final LEVEL=cpr_top
 step top_handoff make handoff LEVEL=cpr_top
-step top_signoff verdict signoff run signoff/cpr_top.toml -j 3
+step top_signoff verdict signoff run signoff/cpr_top.toml -j 6
 step top_scan_shift make scan-shift LEVEL=cpr_top
 step top_flat_timing make flat-timing LEVEL=cpr_top
 step top_ir_drop make ir-drop LEVEL=cpr_top

@@ -11,7 +11,7 @@ cpr_part,excepted_endpoints,0
 cpr_part,exceptions,4
 cpr_part,hold_slack_ns,0.007804
 cpr_part,period_ns,0.8888
-cpr_part,power_mw,55.8055
+cpr_part,power_mw,24.9095
 cpr_part,setup_slack_ns,0.021781
 cpr_part,synth_cells,27015
 cpr_part,timed_endpoints,15208
@@ -29,7 +29,7 @@ cpr_top,exceptions,10
 cpr_top,hold_slack_ns,0.009017
 cpr_top,max_delays_ns,0.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,243.613
+cpr_top,power_mw,113.668
 cpr_top,setup_slack_ns,0.036219
 cpr_top,synth_cells,17118
 cpr_top,timed_endpoints,14280

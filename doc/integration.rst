@@ -19,7 +19,9 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout, and none of them is
-kept in the repository.
+kept in the repository. ``make handoff LEVEL=cpr_part`` and ``LEVEL=cpr_top``
+collect each level's views in ``build/handoff/LEVEL``, with a manifest of
+their SHA-256 hashes, and ``make signoff`` runs both.
 
 .. list-table::
    :header-rows: 1
@@ -32,16 +34,15 @@ kept in the repository.
      - ``cpr_top``, ``cpr_part``
      - The top's GDS has the four partitions merged in.
    * - LEF abstract
-     - ``cpr_part`` (``make abstract LEVEL=cpr_top``)
-     - Pins, blockages and the supply straps. The top's own LEF is not
-       built yet.
+     - ``cpr_top``, ``cpr_part``
+     - Pins, blockages and the supply straps.
    * - Liberty
-     - ``cpr_part``
+     - ``cpr_top``, ``cpr_part``
      - SS (0.63 V, 100 C), FF and TT, one file per corner, each written in a
-       session of its own from constraints without port drivers. The top's
-       own views are not built yet, since its constraints have no mode
-       without port drivers.
-   * - Verilog netlist
+       session of its own from the constraints' view mode, which has no
+       port drivers or loads. The top's views time the partitions by their
+       views of the same corner.
+   * - Verilog netlist and DEF
      - ``cpr_top``, ``cpr_part``
      - The top's netlist instantiates ``cpr_part`` four times and the two
        top SRAM macros.
@@ -50,7 +51,9 @@ kept in the repository.
      - Extracted from the routed layout.
    * - SDC
      - ``cpr_top``, ``cpr_part``
-     - One file per mode, ``func`` and ``shift``.
+     - One file per mode, ``func`` and ``shift``, written from the routed
+       database. Port delays count from a register clock pin near the mean
+       arrival of the built tree (``-reference_pin``).
 
 The power-virus IR record is among the run records, with the worst drop and
 the hot spots before and after the grid fixes.
@@ -259,7 +262,10 @@ belongs to the chip. The block's place on the chip's array is not known
 yet, which is why two alignments are analyzed, and the chip's own IR run
 covers the final one. The SRAM share of the power is taken at full activity
 as 1.4 mW per 64x64, 0.9 mW per 32x46, 0.8 mW for the 256x32 and 1.2 mW for
-the 128x64 macro.
+the 128x64 macro. These estimates are each macro's whole power in the
+analysis. The kit's memory views carry placeholder power of their own (about
+6 mW a macro at our clock), so sign-off reads copies of them without it
+(``make macro-views``).
 
 Scan
 ----

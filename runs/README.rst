@@ -185,3 +185,26 @@ folder.
      - 0 router, 0 deck beyond stock
      - SLVT 23.4% of the top's cells
      - *Top sign-off*
+   * - first release build, memories at their estimates
+     - ``0218438``
+     - cpr_part, cpr_top
+     - GDS, whole sign-off of both levels (partition failed record on the
+       power figure, top failed levels)
+     - part +19.7, top +36.2 (sign-off)
+     - 0
+     - part +7.5, top +9.0 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - die 453.6 x 151.2 um
+     - *Release build*
+   * - release build from a clean checkout, memories at their estimates
+     - ``68a6ac9``
+     - cpr_part, cpr_top
+     - GDS, hand-off views, whole sign-off of both levels (PASS)
+     - part +19.7, top +36.2 (sign-off); +14.4 (flat)
+     - 0
+     - part +7.5, top +9.0 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - die 453.6 x 151.2 um, 125,132 cells in all levels
+     - *Release build*

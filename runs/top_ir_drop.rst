@@ -81,6 +81,26 @@ Sign-off, with its double count, read the second grid at the 25 um
 alignment as VDD within the limit and VSS at 2.03% (14.2 mV at ``u_part2``),
 just over 2.0%.
 
+Memories at their estimates
+---------------------------
+
+Sign-off now reads memory views without the kit's placeholder power
+(``make macro-views``), so each macro counts with its estimate alone, as in
+our own script. On the same layout (release build of ``0218438``) the top
+solves at 113.7 mW instead of 243.6 mW, and the IR check passes at the 25 um
+alignment:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.89843 % (at most 2), 6.29 mV at u_part2 (277.884, 56.517)
+         drop/VSS 0.91471 % (at most 2), 6.4 mV at u_part2 (277.884, 56.133)
+
+The hot spot is the same place in ``u_part2`` as before, where the
+partition's M6 pins meet the top's M7 straps farthest from a bump. The
+pending row for the top's IR check was removed, and *Release build* gives
+the whole run.
+
 Unchecked
 ---------
 

@@ -76,8 +76,10 @@ estimates alone for the macros, and solves both alignments at 1.25 times:
 Its worst places are the clock tree's leaf buffers at the mouths of the
 channels, ``clkbuf_leaf_23_clk`` at (225.0, 105.0) um beside ``u_part1`` and
 ``clkbuf_leaf_41_clk`` at (330.8, 104.2) um beside ``u_part3``, 11 to 21 um
-from the nearest feed. The sign-off miss stays in ``signoff/pending`` as a
-fault of the command for this design, with ``make ir-drop`` standing in.
+from the nearest feed. The sign-off miss was listed in ``signoff/pending``
+as a fault of the command, with ``make ir-drop`` standing in. The cause
+turned out to be the kit's memory views, whose placeholder power sign-off
+adds to the estimates, as the last paragraph below says.
 
 Other checks
 ------------
@@ -95,3 +97,8 @@ The own checks on the same layout: ``make scan-shift LEVEL=cpr_top`` passes
 (36 chains, 17,506 flops), ``make vt-share`` gives 14.3% SLVT in the
 partition, 23.4% in the top and 15.8% in the whole design, and
 ``make reset-check`` passes.
+
+This run read every register file and memory twice. With the memories at
+their estimates the top's IR check passes (0.90% VDD, 0.91% VSS), and the
+release build from a clean checkout gives SIGNOFF PASS at both levels (see
+*Release build*).

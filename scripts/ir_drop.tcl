@@ -56,8 +56,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(IR_LAYER_RC)
 
 # Macro estimates at full activity, in W. They replace the macro's own
-# figure in the sign-off table, whose placeholder Liberty has clock-pin
-# energy of its own, so that no macro is counted twice.
+# figure in the sign-off table, so that a macro counts only its estimate
+# whichever memory views the sign-off run read.
 set macro_watts [dict create]
 foreach {cell milliwatts} $::env(IR_MACRO_MW) {
   dict set macro_watts $cell [expr {$milliwatts * 1e-3}]

@@ -18,6 +18,12 @@ This document is the reference for the RTL, the bit-accurate model in
 document (*Moonwort-CPR interface*), and the findings of the plan review with
 their fixes are in *Moonwort-CPR design review*.
 
+The RTL is frozen as it stands at commit ``5cbd1d2``, the last commit that
+changed it and the RTL of the release build in which both levels signed
+off. From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and the outline (see *Outline*) is fixed.
+
 Structure
 ---------
 

@@ -15,7 +15,7 @@ and took 87 minutes on 15 cores (14 steps passed, 0 failed).
 The layouts equal those of the stage builds that the earlier records
 describe: the partition's routed DEF is that of commit ``d9f4223`` and the
 top's that of ``e7a991f``, byte for byte, so the flow repeats exactly at a
-pinned thread count. The GDS files differ in their time stamps only.
+pinned thread count. The GDS files were not compared.
 
 Memory power
 ------------

@@ -25,3 +25,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 96.12 um square, the core at 52% utilization
+max = 9240

@@ -69,3 +69,7 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles" # FIGURE latency_cycles, symbol in to decision out, in every run that prints it
 max = 26
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 453.6 x 151.2 um, 3:1, partitions at 52%
+max = 68590

@@ -298,6 +298,8 @@ route: $(ROUTE_DIR)/violations.txt
 # netlist, SPEF, and the clock tree on extracted wires. The floorplan and
 # scan targets are held to the routed DEF too, which shows that repair kept
 # the chains whole.
+# The merge stamps the GDS with the time it ran, so its dates are set to
+# zero: the same layout then gives the same bytes.
 FINAL_DIR = $(BUILD_DIR)/final
 FINAL_VIEWS = $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef \
   $(BUILD_DIR)/final.gds
@@ -309,7 +311,7 @@ $(FINAL_VIEWS) &: $(ROUTE_DIR)/violations.txt
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	python3 scripts/gds_zero_dates.py $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	$(call check-floorplan,$(FINAL_DIR)/$(DESIGN_NAME).def) > $(FINAL_DIR)/floorplan.txt \
 	  || { grep '^FAIL' $(FINAL_DIR)/floorplan.txt; exit 1; }
 	$(call report-clock,$(RESULTS)/6_final.odb,$(SDC_FILE),$(FINAL_DIR)/clock_FF.txt,FF,$(FINAL_DIR)/$(DESIGN_NAME).spef)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Release build: both levels to GDS, the whole sign-off run of each and the
-# project's own checks; every step runs, and the summary counts them
+# Release build: both levels to GDS, the whole sign-off run of each at its
+# release bars, and the project's own checks. Every step runs, and the
+# summary counts them.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -36,14 +37,14 @@ step macro_views make macro-views
 # Partition, then its whole run, which the top's levels check reads
 step part_final make final LEVEL=cpr_part
 step part_handoff make handoff LEVEL=cpr_part
-step part_signoff verdict signoff run signoff/cpr_part.toml -j 6
+step part_signoff verdict signoff run signoff/cpr_part.toml -j 6 --release
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
 # Top on the routed partition's views
 step top_final make final LEVEL=cpr_top
 step top_handoff make handoff LEVEL=cpr_top
-step top_signoff verdict signoff run signoff/cpr_top.toml -j 6
+step top_signoff verdict signoff run signoff/cpr_top.toml -j 6 --release
 step top_scan_shift make scan-shift LEVEL=cpr_top
 step top_flat_timing make flat-timing LEVEL=cpr_top
 step top_ir_drop make ir-drop LEVEL=cpr_top

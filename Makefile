@@ -530,17 +530,24 @@ bump-sources:
 	done
 
 # Static IR drop of the routed level at 1.25 times the power-virus power.
-# Cell power comes from the level's sign-off run and macro power from the
-# estimates in the limits. The top also takes the partition's run for the
+# Cell power comes from the level's sign-off run, with the estimates in the
+# limits added to each macro. The top also takes the partition's run for the
 # partitions, and adds the partition's own result to its drop. The limits,
 # set at the virus power, scale with the load. Currents follow from the
 # power at the typical corner's 0.7 V, where sign-off computes it, and the
-# drop is judged as a share of the slow corner's 0.63 V.
+# drop is judged as a share of the slow corner's 0.63 V. With IR_SCALE=1.0
+# and IR_ALIGNMENTS=25 the top's figures compare with sign-off's own.
+#
+# The solve runs in openroad on the routed DEF, with the solver that
+# sign-off runs. The router's own solver read the partition 28% higher and
+# the top a third lower than that on the same layout and inputs.
 IR_SCALE = 1.25
 IR_SUPPLY_V = 0.7
 IR_REFERENCE_V = 0.63
+IR_SOLVER_EXE ?= $(shell command -v openroad)
 IR_DIR ?= $(BUILD_DIR)/ir
-IR_DB ?= $(RESULTS)/6_final.odb
+IR_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+IR_LEFS ?= $(SYNTH_LEF_FILES)
 IR_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 IR_PART_SIGNOFF_DIR ?= build/signoff/cpr_part
 IR_PART_RESULT ?= build/cpr_part/ir/summary.txt
@@ -557,7 +564,8 @@ IR_MACRO_MW = $(shell python3 -c 'import sys, tomllib; \
 
 ir-drop:
 	start=$$SECONDS
-	test -f $(IR_DB) || { echo "FAIL no routed database $(IR_DB)"; exit 1; }
+	test -x "$(IR_SOLVER_EXE)" || { echo "FAIL no openroad for the IR solve"; exit 1; }
+	test -f $(IR_DEF) || { echo "FAIL no routed DEF $(IR_DEF)"; exit 1; }
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)/sources
 	for offset in $(IR_ALIGNMENTS); do
 	  python3 scripts/bump_sources.py --def $(BUMP_DEF) --offset $$offset $(BUMP_OPTIONS) --format vsrc \
@@ -566,15 +574,14 @@ ir-drop:
 	    --net VSS --volts 0 --output $(IR_DIR)/sources/VSS_$$offset.vsrc
 	done
 	status=0
-	IR_LEVEL=$(DESIGN_NAME) IR_DB=$(IR_DB) IR_DIR=$(IR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	IR_LAYER_RC=flow/cpr_top/layer_rc.tcl IR_NETS='VDD VSS' IR_SCALE=$(IR_SCALE) \
+	IR_LEVEL=$(DESIGN_NAME) IR_DEF=$(IR_DEF) IR_LEFS='$(IR_LEFS)' IR_DIR=$(IR_DIR) IR_NETS='VDD VSS' IR_SCALE=$(IR_SCALE) \
 	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_REFERENCE_V=$(IR_REFERENCE_V) IR_MACRO_MW='$(IR_MACRO_MW)' \
 	IR_LIMIT_PCT=$(call ir-limit-pct,signoff/$(DESIGN_NAME).limits.toml) \
 	IR_TOTAL_LIMIT_PCT=$(call ir-limit-pct,$(IR_LIMITS)) \
 	IR_SIGNOFF_DIR=$(IR_SIGNOFF_DIR) IR_PART_SIGNOFF_DIR=$(IR_PART_SIGNOFF_DIR) IR_PART_NAME=cpr_part \
 	IR_PART_RESULT=$(IR_PART_RESULT) IR_POWER_ESTIMATE=$(IR_POWER_ESTIMATE) \
 	IR_ALIGNMENTS='$(IR_ALIGNMENTS)' IR_SOURCE_DIR=$(IR_DIR)/sources IR_SOURCE_LAYER=M9 IR_SPOT_SEPARATION_UM=10 \
-	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 || status=$$?
+	  $(IR_SOLVER_EXE) -no_init -no_splash -threads 1 -exit scripts/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 || status=$$?
 	cat $(IR_DIR)/report.txt 2>/dev/null || true
 	test $$status -eq 0 || grep -q '^FAIL' $(IR_DIR)/report.txt 2>/dev/null || tail -5 $(IR_DIR)/ir.log
 	echo "ir-drop $$((SECONDS - start)) s"

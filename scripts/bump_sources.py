@@ -3,6 +3,7 @@
 the chip's bump array (Moonwort-CPR integration notes, Power grid)."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -125,6 +126,8 @@ def main():
     parser.add_argument("--output", help="file to write; default standard output")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.def_file):
+        sys.exit(f"FAIL no DEF {args.def_file}")
     die, straps = parse_def(args.def_file, args.layer)
     for net in args.nets:
         if not straps.get(net):

@@ -42,28 +42,44 @@ proc read_powers {folder} {
   return $powers
 }
 
-if {![file readable $::env(IR_DB)]} { stop "no database $::env(IR_DB)" }
-read_db $::env(IR_DB)
+# Routed layout
+foreach lef $::env(IR_LEFS) {
+  if {![file readable $lef]} { stop "no LEF $lef" }
+  read_lef $lef
+}
+if {![file readable $::env(IR_DEF)]} { stop "no routed DEF $::env(IR_DEF)" }
+read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Wire resistance in kOhm per um at the minimum width, the unit of the
-# platform's values. No Liberty is read here to set that unit. The platform
-# gives M8 and M9 no resistance, so the top's own values follow.
-set_cmd_units -resistance kOhm -distance um
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(IR_LAYER_RC)
+# Sheet resistance in ohm a square and via resistance in ohm a cut, as
+# sign-off takes them: the platform's wire values at each layer's minimum
+# width. The platform has none for M8, M9 and V9, which take the values of
+# M7 and V8. The flow's own figures for M8 and M9 (8.4 and 8.9 ohm/um, from
+# the extraction rules) are lower by 11 to 16%, so they are not used here.
+# Nothing in this session calls set_layer_rc, which the solver would prefer.
+set resistances {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
+foreach {name ohms} $resistances {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} { stop "no layer $name in the technology LEF" }
+  $layer setResistance $ohms
+}
 
-# Macro estimates at full activity, in W. They replace the macro's own
-# figure in the sign-off table, so that a macro counts only its estimate
-# whichever memory views the sign-off run read.
+# Macro estimates at full activity, in W. Sign-off adds each to what the
+# macro's Liberty view still gives (its pins, since the run-time views carry
+# no placeholder power), and so do we.
 set macro_watts [dict create]
 foreach {cell milliwatts} $::env(IR_MACRO_MW) {
   dict set macro_watts $cell [expr {$milliwatts * 1e-3}]
 }
 
-# Partition power for the top: its own run, macros at their estimates
+# Partition power for the top: its own run with the macro estimates added,
+# which is the power_mw of the partition's sign-off report
 set part_name $::env(IR_PART_NAME)
 if {$level ne $part_name} {
   set part_watts 0.0
@@ -71,18 +87,18 @@ if {$level ne $part_name} {
   set part_logic_area 0.0
   dict for {name entry} [read_powers $::env(IR_PART_SIGNOFF_DIR)] {
     lassign $entry cell watts
+    set part_watts [expr {$part_watts + $watts}]
     if {[dict exists $macro_watts $cell]} {
       set part_watts [expr {$part_watts + [dict get $macro_watts $cell]}]
       continue
     }
-    set part_watts [expr {$part_watts + $watts}]
     set master [$db findMaster $cell]
-    if {$master eq "NULL"} { stop "cell $cell of the partition's power table is not in the database's libraries" }
+    if {$master eq "NULL"} { stop "cell $cell of the partition's power table is not in the LEFs" }
     if {[physical $master]} continue
     set part_logic_watts [expr {$part_logic_watts + $watts}]
     set part_logic_area [expr {$part_logic_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
-  say [format "partition power %.2f mW from %s (macros at their estimates)" [expr {$part_watts * 1e3}] $::env(IR_PART_SIGNOFF_DIR)]
+  say [format "partition power %.2f mW from %s (its table plus the macro estimates)" [expr {$part_watts * 1e3}] $::env(IR_PART_SIGNOFF_DIR)]
 }
 
 # Power of the level's own cells: its sign-off run, or with the estimate
@@ -103,29 +119,24 @@ if {[file readable $own_table]} {
 say "power basis: $basis"
 
 # Every instance's power, scaled
-set totals [dict create logic 0.0 macro 0.0 liberty_macro 0.0 partition 0.0 table_partition 0.0]
+set totals [dict create logic 0.0 macro 0.0 partition 0.0]
 set missing {}
 set powered {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [$inst getMaster]
   set cell [$master getName]
+  set table_watts [expr {[dict exists $own $name] ? [lindex [dict get $own $name] 1] : 0.0}]
   if {[dict exists $macro_watts $cell]} {
-    set watts [dict get $macro_watts $cell]
+    set watts [expr {$table_watts + [dict get $macro_watts $cell]}]
     dict set totals macro [expr {[dict get $totals macro] + $watts}]
-    if {[dict exists $own $name]} {
-      dict set totals liberty_macro [expr {[dict get $totals liberty_macro] + [lindex [dict get $own $name] 1]}]
-    }
   } elseif {$cell eq $part_name} {
     set watts $part_watts
     dict set totals partition [expr {[dict get $totals partition] + $watts}]
-    if {[dict exists $own $name]} {
-      dict set totals table_partition [expr {[dict get $totals table_partition] + [lindex [dict get $own $name] 1]}]
-    }
   } elseif {[physical $master]} {
     set watts 0.0
   } elseif {[dict exists $own $name]} {
-    set watts [lindex [dict get $own $name] 1]
+    set watts $table_watts
     dict set totals logic [expr {[dict get $totals logic] + $watts}]
   } elseif {$stand_in} {
     set watts [expr {$density * [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -150,18 +161,13 @@ dict for {name entry} $own {
   if {[lindex $entry 1] > 0} { incr stale }
 }
 if {$stale > 0} {
-  stop "$stale powered instances of $own_table are not in $::env(IR_DB), such as [lrange [dict keys $own] 0 4]"
+  stop "$stale powered instances of $own_table are not in $::env(IR_DEF), such as [lrange [dict keys $own] 0 4]"
 }
 
 set total [expr {([dict get $totals logic] + [dict get $totals macro] + [dict get $totals partition]) * $scale}]
-set table_text ""
-if {!$stand_in} {
-  set table_text [format " (the sign-off table had %.2f mW for the macros and %.2f mW for the partitions)" \
-    [expr {[dict get $totals liberty_macro] * $scale * 1e3}] [expr {[dict get $totals table_partition] * $scale * 1e3}]]
-}
-say [format "power at %.2f times: logic %.2f mW, macros %.2f mW (estimates), partitions %.2f mW, total %.2f mW%s" \
+say [format "power at %.2f times: logic %.2f mW, macros %.2f mW (estimates included), partitions %.2f mW, total %.2f mW" \
   $scale [expr {[dict get $totals logic] * $scale * 1e3}] [expr {[dict get $totals macro] * $scale * 1e3}] \
-  [expr {[dict get $totals partition] * $scale * 1e3}] [expr {$total * 1e3}] $table_text]
+  [expr {[dict get $totals partition] * $scale * 1e3}] [expr {$total * 1e3}]]
 
 # Blocks, for naming the places of the worst drop
 set blocks {}
@@ -203,16 +209,16 @@ proc place_feature {x y feeds} {
   format "%s, nearest feed %.1f um" $text $feed_distance
 }
 
-# Feeds: the partition at its supply ports, the top at its bumps
+# Feeds: the partition at its supply pins, the top at its bumps
 set nets $::env(IR_NETS)
 foreach net $nets {
   set supply_net [$block findNet $net]
-  if {$supply_net eq "NULL"} { stop "no net $net in $::env(IR_DB)" }
+  if {$supply_net eq "NULL"} { stop "no net $net in $::env(IR_DEF)" }
   set voltage [expr {[$supply_net getSigType] eq "POWER" ? $supply : 0.0}]
   set_pdnsim_net_voltage -net $net -voltage $voltage
 }
 set alignments $::env(IR_ALIGNMENTS)
-if {$alignments eq ""} { set alignments ports }
+if {$alignments eq ""} { set alignments pins }
 
 set summary [open $out/summary.txt w]
 puts $summary "# level net feed worst_mv pct_of_reference limit_pct scale reference_v verdict basis"
@@ -225,16 +231,24 @@ foreach alignment $alignments {
 
     # Feed boxes in um, for the distance to each hot spot
     set feeds {}
-    if {$alignment eq "ports"} {
-      set feed_options -fed_at_ports
-      set feed_text "its supply ports"
+    if {$alignment eq "pins"} {
+      set feed_options {}
+      set feed_text "its supply pins"
+
+      # The solver feeds every pin shape of the net. A block is fed at its
+      # pins on their highest layer alone, so pins on two layers stop here.
+      set pin_layers {}
       foreach port [$supply_net getBTerms] {
         foreach pin [$port getBPins] {
           foreach box [$pin getBoxes] {
             lappend feeds [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $pin_layers} { lappend pin_layers $layer }
           }
         }
       }
+      if {[llength $pin_layers] > 1} { stop "the pins of $net lie on [join $pin_layers { and }], and a block is fed on its highest pin layer alone" }
+      if {[llength $pin_layers] == 1} { append feed_text " on [lindex $pin_layers 0]" }
     } else {
       set sources $::env(IR_SOURCE_DIR)/${net}_$alignment.vsrc
       if {![file readable $sources]} { stop "no source file $sources" }
@@ -250,7 +264,7 @@ foreach alignment $alignments {
           lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
-      set stray 0
+      set stray {}
       set stream [open $sources]
       while {[gets $stream line] >= 0} {
         lassign [split [string map {" " ""} $line] ,] x y size
@@ -260,10 +274,12 @@ foreach alignment $alignments {
         foreach strap $straps {
           if {[box_distance [expr {$x * $dbu}] [expr {$y * $dbu}] {*}$strap] == 0} { set on_strap 1; break }
         }
-        if {!$on_strap} { incr stray }
+        if {!$on_strap} { lappend stray "($x, $y)" }
       }
       close $stream
-      if {$stray > 0} { stop "$stray points of $sources lie on no $::env(IR_SOURCE_LAYER) strap of $net in $::env(IR_DB)" }
+      if {[llength $stray] > 0} {
+        stop "[llength $stray] points of $sources lie on no $::env(IR_SOURCE_LAYER) strap of $net in $::env(IR_DEF), such as [join [lrange $stray 0 2] {, }]"
+      }
     }
     if {[llength $feeds] == 0} { stop "$net has no feed in $alignment" }
 
@@ -332,9 +348,10 @@ foreach alignment $alignments {
       if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
       set cell [expr {$inst eq "NULL" ? "?" : [[$inst getMaster] getName]}]
       set place [place_feature $x $y $feeds]
-      # The solver gives a block one voltage, at its centre, for all its supply pins
+      # The solver injects a block's whole current at one node, tied to the
+      # centre of each of its supply pin shapes
       if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
-        set place "supply pins of the block, which the solver reports as one node"
+        set place "the block's own node, joined to the middle of each of its supply pins"
       }
       say [format "  %-4d %8.3f %9.2f %9.2f  %s (%s); %s" [incr rank] [expr {$drop * 1e3}] $x $y $name $cell $place]
     }

@@ -1,7 +1,7 @@
 # Sign-off of the tracker top
 # The bump feed points are generated (make bump-sources), one file for each
 # alignment of the chip's bump array; the run takes the worse one
-include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps_25.toml"]
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps_0.toml"]
 design = "designs/cpr_top.json"
 
 [vars]

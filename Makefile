@@ -133,7 +133,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(wildcard flow/$(LEVEL)/*) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS),$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -245,11 +245,12 @@ endef
 # Clock tree: legal places, the tree with the macros hung on it, and timing
 # repaired at both corners against the built tree
 CTS_DIR = $(BUILD_DIR)/cts
+CTS_STAGE_SCRIPTS = $(foreach script,$(CTS_STRUCTURE_TCL) $(CTS_BALANCE_TCL),flow/$(LEVEL)/$(notdir $(script)))
 CTS_INPUTS = $(STAMPS)/place.sha flow/common/clock_tree_start.tcl flow/common/clock_tree_finish.tcl \
-  flow/common/clock_report.tcl
+  flow/common/clock_report.tcl $(CTS_STAGE_SCRIPTS)
 
 $(STAMPS)/cts.sha: FORCE $(PLACED)/checks.txt
-	$(call refresh-stamp,$(CTS_INPUTS),"$(CTS_SKEW_LIMIT) $(CTS_BUF_LIST) $$($(PNR_VERSION))")
+	$(call refresh-stamp,$(CTS_INPUTS),"$(CTS_SKEW_LIMIT) $(CTS_BUF_LIST) $(CTS_PARTITION_AIM_PS) $$($(PNR_VERSION))")
 
 $(CTS_DIR)/clock_SS.txt: $(STAMPS)/cts.sha
 	start=$$SECONDS

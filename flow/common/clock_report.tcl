@@ -61,9 +61,13 @@ proc insertion {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
 
-# A hardened block's own insertion delay, from the max_clock_tree_path of
-# its view at this corner, at the sharpest clock edge
-proc view_insertion {master} {
+# A hardened block's own mean insertion delay for the slew at its clock pin,
+# from its view at this corner. The view's min_clock_tree_path is the
+# earliest register's early arrival and max_clock_tree_path the latest one's
+# late arrival, so their midpoint stands for the mean register with the
+# derates cancelled, as for the registers here. Flat timing of the top puts
+# the partition's registers some 8 ps (SS) and 4 ps (FF) earlier than this.
+proc view_insertion {master slew} {
   if {![info exists ::env(PART_ABSTRACT_DIR)]} {
     return ""
   }
@@ -74,10 +78,35 @@ proc view_insertion {master} {
   set channel [open $path]
   set text [read $channel]
   close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"} $text -> values]} {
-    return ""
+  set total 0.0
+  foreach kind {min max} {
+    set table_pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}]
+    set template_pattern {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]+)"}
+    if {![regexp $table_pattern $text -> template values]
+        || ![regexp [string map [list NAME $template] $template_pattern] $text -> index]} {
+      return ""
+    }
+    set total [expr {$total + [table_value [split $index ,] [split $values ,] $slew]}]
   }
-  return [lindex [split $values ,] 0]
+  expr {$total / 2.0}
+}
+
+# A one-dimensional table at x, linear between its points and held at its ends
+proc table_value {index values x} {
+  set last [expr {[llength $index] - 1}]
+  if {$x <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  if {$x >= [lindex $index $last]} {
+    return [lindex $values $last]
+  }
+  set i 1
+  while {$x > [lindex $index $i]} {
+    incr i
+  }
+  set x0 [lindex $index [expr {$i - 1}]]
+  set y0 [lindex $values [expr {$i - 1}]]
+  expr {$y0 + ([lindex $values $i] - $y0) * ($x - $x0) / ([lindex $index $i] - $x0)}
 }
 
 set block [ord::get_db_block]
@@ -127,7 +156,7 @@ foreach clock [all_clocks] {
     set pin [get_pins $name]
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set arrival [insertion $pin]
-    set own [view_insertion $master]
+    set own [view_insertion $master [get_property $pin slew_max_rise]]
     if {$own eq ""} {
       lappend macro_lines [format "  %-40s %-18s pin %.1f, %+.1f from the %s mean" $name $master $arrival [expr {$arrival - $mean}] $clock_name]
     } else {

@@ -37,3 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 761 "[llength $::macro_clock_pins] macro clock pins set aside, [dict size $::macro_clock_neighbors] registers share their clock."
+
+# A level's own clock structure, built ahead of the tree so that the tree
+# builder leaves it and the pins it serves alone
+if {[info exists ::env(CTS_STRUCTURE_TCL)]} {
+  source $::env(CTS_STRUCTURE_TCL)
+}

@@ -276,6 +276,71 @@ report_checks -path_delay min -from $top_from -to $all_partition_registers >> $r
 append_line $report "\nWorst hold path from a partition to the top"
 report_checks -path_delay min -from $all_partition_registers -to $top_to >> $report
 
+# Paths that are not wholly inside one partition copy: those that end at the
+# top's own registers or outputs, those from the top into a copy, and those
+# from one copy to another. The worst of these is the top's tightest path,
+# which the per-group lists above hide behind the partitions' own paths.
+proc path_class {start end} {
+  set from [level_of $start]
+  set to [level_of $end]
+  if {$from eq $to} {
+    return $from
+  }
+  return "$from to $to"
+}
+
+proc outside_paths {side count} {
+  global top_from top_to all_partition_registers partition_registers
+  set searches [list [list -to $top_to] [list -from $top_from -to $all_partition_registers]]
+  dict for {copy registers} $partition_registers {
+    set others [concat {*}[dict values [dict remove $partition_registers $copy]]]
+    lappend searches [list -from $registers -to $others]
+  }
+  set paths {}
+  foreach search $searches {
+    foreach end [find_timing_paths -path_delay $side {*}$search -group_path_count $count -endpoint_path_count 1] {
+      set start_pin [get_property $end startpoint]
+      set end_pin [get_property $end endpoint]
+      set start [get_full_name $start_pin]
+      set finish [get_full_name $end_pin]
+      lappend paths [list [get_property $end slack] $start $finish [path_class $start $finish] $start_pin $end_pin]
+    }
+  }
+  lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]
+}
+
+set outside_worst {}
+foreach side {max min} check {setup hold} {
+  set paths [outside_paths $side 10]
+  append_line $report "\nWorst $check paths outside the partitions (slack in ps, start, end, class)"
+  foreach path $paths {
+    lassign $path slack start finish class
+    append_line $report [format "  %8.1f  %-48s %-48s %s" $slack $start $finish $class]
+  }
+  if {[llength $paths] == 0} {
+    lappend failures "no $check path outside the partitions"
+    lappend outside_worst ""
+    continue
+  }
+  lassign [lindex $paths 0] slack start finish class start_pin end_pin
+  lappend outside_worst $slack
+  append_line $report [format "Tightest %s path outside the partitions: %.1f ps, %s to %s (%s)" $check $slack $start $finish $class]
+  report_checks -path_delay $side -from $start_pin -to $end_pin -fields {slew capacitance fanout} >> $report
+}
+
+# Scan port paths, which the functional mode times too
+set scan_in_ports [get_ports -quiet scan_in*]
+set scan_out_ports [get_ports -quiet scan_out*]
+if {[llength $scan_in_ports] == 0 || [llength $scan_out_ports] == 0} {
+  lappend failures "no scan ports to time"
+}
+append_line $report "\nScan ports (worst slack in ps)"
+foreach side {max min} check {setup hold} {
+  set from_inputs [worst_slack $side -from $scan_in_ports]
+  set to_outputs [worst_slack $side -to $scan_out_ports]
+  append_line $report [format "  %-5s scan_in to the partitions %s, partitions to scan_out %s" $check [ps $from_inputs] [ps $to_outputs]]
+}
+
 # Clock latency at the register clock pins, midway between early and late so
 # that the derates cancel, by group. A pin that no rising edge reaches has
 # an infinite arrival and no latency.
@@ -322,19 +387,28 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   }]]
   lassign [spread $top_values] - top_min top_mean top_max
   lassign [spread $part_values] - part_min part_mean part_max
+  set copy_offsets {}
+  foreach copy $::env(PART_INSTANCES) {
+    if {[llength $top_values] && [dict exists $groups "$copy registers"]} {
+      lassign [spread [dict get $groups "$copy registers"]] - - copy_mean
+      lappend copy_offsets [expr {$copy_mean - $top_mean}]
+      append_line $report [format "%-8s %s registers against the top's: mean %+.1f ps" $clock $copy [lindex $copy_offsets end]]
+    }
+  }
   if {[llength $top_values] && [llength $part_values]} {
     set all_values [concat $top_values $part_values]
     set skew [expr {[tcl::mathfunc::max {*}$all_values] - [tcl::mathfunc::min {*}$all_values]}]
     append_line $report [format "%-8s partition registers against the top's: mean %+.1f ps, spread of both %.1f ps" \
       $clock [expr {$part_mean - $top_mean}] $skew]
     if {$clock eq $::env(FLAT_MAIN_CLOCK)} {
-      set clock_figures [list $top_mean $part_mean [expr {$part_mean - $top_mean}] $skew]
+      set clock_figures [list $top_mean $part_mean [expr {$part_mean - $top_mean}] $skew \
+        [tcl::mathfunc::min {*}$copy_offsets] [tcl::mathfunc::max {*}$copy_offsets]]
     }
   }
 }
 if {![llength $clock_figures]} {
   lappend failures "no registers of $::env(FLAT_MAIN_CLOCK) at both levels"
-  set clock_figures {"" "" "" ""}
+  set clock_figures {"" "" "" "" "" ""}
 }
 append_line $report ""
 report_clock_latency >> $report
@@ -356,19 +430,21 @@ if {![file exists $summary]} {
   puts $channel "Flat timing of $design in [file tail [info nameofexecutable]]: top $::env(TOP_NETLIST) with\
     $parasitics parasitics, partition $::env(PART_NETLIST) and its SPEF on each of $::env(PART_INSTANCES)"
   puts $channel "Slack and latency in ps. Latency and skew are those of $::env(FLAT_MAIN_CLOCK) at the register\
-    clock pins, partitions against the top's own."
-  puts $channel [format "%-6s %-6s %9s %10s %5s %9s %10s %5s %9s %9s %8s %8s %8s %7s %6s %6s %-9s %s" \
-    mode corner setup_wns setup_tns fail hold_wns hold_tns fail hold_in hold_across lat_top lat_part \
-    part-top skew s MB parasitic result]
+    clock pins, partitions against the top's own, and copy_min and copy_max give the earliest and latest\
+    copy. setup_out and hold_out are the worst paths that do not lie wholly inside one copy."
+  puts $channel [format "%-6s %-6s %9s %10s %5s %9s %10s %5s %9s %9s %9s %9s %8s %8s %8s %8s %8s %7s %6s %6s %-9s %s" \
+    mode corner setup_wns setup_tns fail hold_wns hold_tns fail hold_in hold_across setup_out hold_out \
+    lat_top lat_part part-top copy_min copy_max skew s MB parasitic result]
   close $channel
 }
 set result [expr {[llength $failures] ? "FAIL" : "met"}]
 lassign $figures setup_worst setup_total setup_count hold_worst hold_total hold_count
-lassign $clock_figures top_mean part_mean part_offset skew
-append_line $summary [format "%-6s %-6s %9s %10s %5d %9s %10s %5d %9s %9s %8s %8s %8s %7s %6.0f %6s %-9s %s" \
+lassign $clock_figures top_mean part_mean part_offset skew copy_min copy_max
+lassign $outside_worst setup_outside hold_outside
+append_line $summary [format "%-6s %-6s %9s %10s %5d %9s %10s %5d %9s %9s %9s %9s %8s %8s %8s %8s %8s %7s %6.0f %6s %-9s %s" \
   $mode $corner [ps $setup_worst] [ps $setup_total] $setup_count [ps $hold_worst] [ps $hold_total] $hold_count \
-  [ps $hold_inside] [ps $hold_across] [ps $top_mean] [ps $part_mean] [ps $part_offset %+.1f] [ps $skew] \
-  $seconds $memory_mb $parasitics $result]
+  [ps $hold_inside] [ps $hold_across] [ps $setup_outside] [ps $hold_outside] [ps $top_mean] [ps $part_mean] \
+  [ps $part_offset %+.1f] [ps $copy_min %+.1f] [ps $copy_max %+.1f] [ps $skew] $seconds $memory_mb $parasitics $result]
 
 foreach failure $failures {
   puts "FAIL $mode $corner: $failure"

@@ -80,19 +80,34 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
 #
-# The partitions stay on the tree as sinks with the insertion delay of their
-# timing view (164 ps at SS), so the tree reaches their clock pins that much
-# ahead of the top's own registers, and a partition that still comes out
-# early gets delay buffers at its clock pin. The two memories are hung on the
-# register tree after it is built, as in the partition. rp_clk gets a small
-# tree of its own. Timing is repaired against the built tree, with 10 ps of
-# hold margin for flat timing.
+# The partitions get a clock distribution of their own, an H-tree from the
+# clk port to their clock pins, built ahead of the tree builder, which then
+# balances only the top's own registers. Once that tree is built, delay
+# buffers from the clk port to the H-tree's root, and to the register tree's
+# root where the H-tree is the later, bring the partitions' registers to the
+# mean of the top's own. The two memories are hung on the register tree
+# after it is built, as in the partition. rp_clk gets a small tree of its
+# own. Timing is repaired against the built tree, with 10 ps of hold margin
+# for flat timing.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_start.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_finish.tcl
 export CTS_HUNG_MACROS = fakeram7_*
-export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock.tcl
+export CTS_STRUCTURE_TCL = $(CONFIG_DIR)/partition_clock.tcl
+export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock_delay.tcl
+# Partitions' registers against the top's mean at SS and FF, in ps, as the
+# placement estimate after the tree and the partition's views see them. On
+# the routed top the H-tree comes out 13 ps (SS) and 8 ps (FF) later than
+# that, and flat timing puts the partitions' registers 8.4 and 4.2 ps ahead
+# of the views' clock tree midpoint, so the aim is 4 ps early at both.
+export CTS_PARTITION_AIM_PS = -4.2 -4.1
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_WIRE_LAYER = M5
+
+# Clock nets that drive no register or macro, the trunks of both trees and
+# the H-tree's nets, route on M6 and M7 alone. Left to choose, the router
+# put the two halves of the H-tree on different layers, and the partitions'
+# registers then lay 13 ps apart.
+export MIN_CLK_ROUTING_LAYER = M6
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 30
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -124,6 +124,17 @@ set_input_delay {*}$rp_clk_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$rp_clk_outside -max $half_rp_clk [get_ports {scan_out[35]}]
 set_output_delay {*}$rp_clk_outside -min 0 [get_ports {scan_out[35]}]
 
+# The scan ports carry no data in functional mode, so their setup is timed
+# in shift mode, where the chains run, and their hold in both. The testbench
+# drives scan_in at random in every functional run to show it on the
+# netlists.
+if {$constraint_mode in {func view}} {
+  # scan_en holds every scan flop on its functional input, so no register takes scan_in
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # The tester reads scan_out in shift mode alone
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Asynchronous resets and the register-port crossings are bounded to one
 # period of the main clock. A held command or read word then settles well
 # before the synchronized request or acknowledge that qualifies it is seen.

@@ -540,6 +540,10 @@ module cpr_tb;
       eq_data = '0;
       slx_in = '0;
     end
+
+    // Scan inputs toggle in functional mode, where no register may take
+    // them. The constraints time them in shift mode alone.
+    scan_in = {4'($urandom), $urandom};
   endtask
 
   always @(negedge clk) begin

@@ -716,6 +716,44 @@ timed from their own clock arrival, which the sign-off clock check holds
 within 30 ps of the mean, so the insertion delay of the tree is not taken
 out of the 284 ps.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The ``clk`` port feeds two distributions. The tree builder makes a tree for
+the top's own registers and the two memories, and an H-tree of our own takes
+``clk`` to the four partition clock pins. The partitions are kept away from
+the tree builder because its balance of four large sinks moved by some
+30 ps from one build to the next.
+
+Each level of the H-tree has one cell type and one wire length. The root
+(BUFx16f) stands at the top of the middle channel, halfway between the clock
+pins of ``u_part1`` and ``u_part2``. A repeater (BUFx12f) at each quarter
+point drives two branch buffers that stand back to back on the centre of the
+outer channel, one for each neighbouring partition, and each branch buffer
+drives a leaf just above its partition's clock pin. No net is longer than
+54 um, and all of them are routed on M6 and M7. The cells are fixed and kept
+out of timing repair.
+
+A partition's registers are clocked at its pin arrival plus its own
+insertion delay, which we take as the midpoint of the shortest and longest
+clock tree path of its view: 151 ps at SS and 91 ps at FF. They must meet
+the mean arrival of the top's own registers, about 290 ps at SS and 175 ps
+at FF. Once the register tree is built, a chain of one to three buffers is
+put between the port and the H-tree's root, and one of up to three ahead of
+the register tree's root. Of the 342 combinations of length and cell, the
+one whose worse corner comes nearest the aim is kept.
+
+Every partition's registers must lie within 10 ps of the mean of the top's
+own registers, at SS and at FF, on the routed top with extracted wires, as
+flat timing reads them. A partition that is clocked ``d`` late gives the
+paths from the top into it ``d`` more setup and ``d`` less hold, and the
+paths out of it the reverse. The top's hold repair keeps 10 ps in hand, so
+10 ps is the most that a partition may move before a path across its edge
+can miss hold. The matched legs take up to 4 ps of it, the step of the
+delay chains up to 5 ps, and the difference between two builds about 4 ps.
+The partition's views place its registers 8 ps (SS) and 4 ps (FF) later
+than flat timing does, so the chains aim 4 ps early at both corners.
+
 Register port
 -------------
 

@@ -171,7 +171,8 @@ foreach side {west east} quarter_x $quarter_xs branch_x [list $west_x $east_x] \
   foreach entry $pins sign {-1 1} {
     lassign $entry pin_x - pin
     set part_name [[$pin getInst] getName]
-    set branch_net [add_net ${part_name}_clock_branch]
+    # A net must not share a cell's name, which the netlist cannot hold
+    set branch_net [add_net ${part_name}_clock_leaf_in]
     set leaf_net [add_net ${part_name}_clock]
     lappend ::partition_clock_nets $branch_net $leaf_net
     lappend ::partition_clock_pins $pin

@@ -28,3 +28,34 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro \
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.48 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+
+# Columns facing the register files' pins. The macros' clock buffers and the
+# hold buffers of their inputs gather here, and each cell draws its current
+# through the via stacks of the nearest straps, some 46 ohm a stack from M2
+# to M5. Three more straps of each net, midway between the others, halve the
+# distance to a stack for the 8 um next to the row ends. On the east side
+# the last strap had stood 1.9 um short of the row ends.
+lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_start $core_ux
+set east_end $core_lx
+foreach row [$block getRows] {
+  set start [expr {[[$row getBBox] xMin] / double($dbu)}]
+  set end [expr {[[$row getBBox] xMax] / double($dbu)}]
+  if {$start > $core_lx + 0.01 && $start < $west_start} {
+    set west_start $start
+  }
+  if {$end < $core_ux - 0.01 && $end > $east_end} {
+    set east_end $end
+  }
+}
+set strap_pitch 2.7
+set column_offset [expr {0.3 + $strap_pitch / 2}]
+set column_straps 3
+set first [expr {int(ceil(($west_start - $core_lx - $column_offset) / $strap_pitch))}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [expr {$column_offset + $first * $strap_pitch}] -number_of_straps $column_straps
+set last [expr {int(floor(($east_end - 0.3 - $core_lx - $column_offset) / $strap_pitch))}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [expr {$column_offset + ($last - $column_straps + 1) * $strap_pitch}] -number_of_straps $column_straps

@@ -29,6 +29,26 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 
+# A pair of M7 straps over the middle of each partition that has none
+# within 2.7 um of it. Sign-off feeds a partition's current into the middle
+# of each of its M6 pins, and with the straps every 10.8 um the middle of
+# u_part0 and u_part2 lay 4.4 to 6.4 um from the nearest M7 strap of each
+# net, which set the drop of the whole top. The pairs keep clear of the
+# die-wide straps and take M7 tracks in two columns of the die only.
+lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m7_pitch 10.8
+set m7_offset 2.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cpr_part"} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set phase [expr {fmod($middle - $core_lx - $m7_offset, $m7_pitch)}]
+  if {$phase < 2.7 || $phase > $m7_pitch - 2.7 - 0.96} continue
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch $m7_pitch \
+    -offset [expr {$middle - $core_lx - 0.48}] -number_of_straps 1
+}
+
 # Cut pitches keep the via arrays above M6 within the spacing of V6 to V8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -6,7 +6,7 @@ if {![info exists ::partition_clock_root]} {
 
 # The flow sources this inside a procedure, so the variables that the
 # procedures below share are declared global
-global view_tables register_pins part_pins slow_scene time_unit row_height chains aim
+global view_tables register_pins part_pins slow_scene time_unit chain_row_height chains aim
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,7 +38,7 @@ lassign $::env(CTS_PARTITION_AIM_PS) aim(SS) aim(FF)
 if {![string is double -strict $aim(SS)] || ![string is double -strict $aim(FF)]} {
   utl::error FLW 799 "CTS_PARTITION_AIM_PS gives no aim for SS and FF: '$::env(CTS_PARTITION_AIM_PS)'."
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set chain_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Mean insertion delay of the partition's own tree for a clock edge of the
 # given slew, from its view at each corner. The view's min_clock_tree_path is
@@ -189,9 +189,9 @@ set chains [dict create \
     x [expr {$port_x - $chain_width}] y $port_y top $port_y width $chain_width]]
 
 proc add_delay {kind master} {
-  global chains row_height
+  global chains chain_row_height
   set chain [dict get $chains $kind]
-  set y [common_row [list [dict get $chain x]] [expr {[dict get $chain y] - $row_height - 1}] [dict get $chain width] down]
+  set y [common_row [list [dict get $chain x]] [expr {[dict get $chain y] - $chain_row_height - 1}] [dict get $chain width] down]
   set loads [dict get $chain loads]
   set feed [[lindex $loads 0] getNet]
   set index [llength [dict get $chain cells]]

@@ -127,8 +127,10 @@ set_output_delay {*}$rp_clk_outside -min 0 [get_ports {scan_out[35]}]
 # The scan ports carry no data in functional mode, so their setup is timed
 # in shift mode, where the chains run, and their hold in both. The testbench
 # drives scan_in at random in every functional run to show it on the
-# netlists.
-if {$constraint_mode in {func view}} {
+# netlists. The flow's mode leaves them out too: at the functional period
+# the paths from the western partitions missed by some 30 ps, and repair
+# spent SLVT cells across the top on them.
+if {$constraint_mode in {func view flow}} {
   # scan_en holds every scan flop on its functional input, so no register takes scan_in
   set_false_path -setup -from [get_ports {scan_in[*]}]
   # The tester reads scan_out in shift mode alone

@@ -87,8 +87,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # root where the H-tree is the later, bring the partitions' registers to the
 # mean of the top's own. The two memories are hung on the register tree
 # after it is built, as in the partition. rp_clk gets a small tree of its
-# own. Timing is repaired against the built tree, with 10 ps of hold margin
-# for flat timing.
+# own. Timing is repaired against the built tree.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_start.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_tree_finish.tcl
 export CTS_HUNG_MACROS = fakeram7_*
@@ -111,7 +110,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired to 13 ps on the flow's estimate. Sign-off read the scan
+# hops in the channels 3 ps below it on the extracted wires, and at 10 ps
+# that left 7 ps at FF.
+export HOLD_SLACK_MARGIN = 13
 
 # Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
 # global route also buffers every net into or over a partition or memory to

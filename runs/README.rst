@@ -208,3 +208,81 @@ folder.
      - 0 router, 0 deck beyond stock
      - die 453.6 x 151.2 um, 125,132 cells in all levels
      - *Release build*
+   * - two clean builds of both levels, GDS compared
+     - ``4ebd202``
+     - cpr_part, cpr_top
+     - GDS (the same bytes in both builds)
+     - not timed
+     - n/a
+     - not timed
+     - 0
+     - not run
+     - as ``68a6ac9``
+     - *GDS that rebuilds to the same bytes*
+   * - IR script against sign-off, release layout
+     - ``a1e66bf``
+     - cpr_part, cpr_top
+     - static IR at 1.0 and 1.25 times
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - within 0.2% of sign-off's worst drop
+     - *IR script against sign-off*
+   * - top, partitions on an H-tree, two builds (A2, B)
+     - ``df2ee6a``
+     - cpr_top
+     - GDS, flat timing
+     - A2 -1.0, B +4.4 (flat, scan port); A2 +11.8 with the scan ports'
+       exception (``dcc7cd7``)
+     - -1.0, 0
+     - +9.0, +5.3 (flat, FF)
+     - 0
+     - 0 router
+     - top cells 21,549 and 22,924, SLVT 15.3% and 11.7%
+     - *Top clock distribution to the partitions*
+   * - partition, clock buffers in strap slots, more M5 straps
+     - ``541e9c8``
+     - cpr_part
+     - GDS, whole sign-off (PASS)
+     - +24.1 (sign-off)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - IR 0.163% VDD, 0.149% VSS
+     - *IR hot spots*
+   * - top on the new partition, H-tree and M7 pairs
+     - ``ba61f96``
+     - cpr_top
+     - GDS, sign-off timing
+     - +42.3 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router
+     - SLVT 28.6% of the top's cells, over the limit
+     - *Top clock distribution to the partitions*
+   * - top, flow mode without the scan ports' setup
+     - ``3cb1cca``
+     - cpr_top
+     - GDS, sign-off timing
+     - +27.8 (sign-off)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router
+     - SLVT 11.2%
+     - *Top clock distribution to the partitions*
+   * - top, hold repaired to 13 ps
+     - ``58b2f91``
+     - cpr_top
+     - GDS, sign-off timing, power and IR
+     - +36.1 (sign-off), +19.3 (flat)
+     - 0
+     - +11.1 (FF, sign-off), +8.6 (flat)
+     - 0
+     - 0 router
+     - SLVT 11.1%, top cells 23,139
+     - *Top clock distribution to the partitions*

@@ -223,21 +223,22 @@ shift simulation on the new netlists.
 Open points
 -----------
 
-The top loses timing against the release build: setup at SS +14.4 ps
-against +36.2 ps, hold at FF +2.0 ps against +9.0 ps, both still met. The
-loss comes mostly from the new partition, not from the top's own changes.
-Its tree is 9 ps shorter (156.2 against 165.3 ps), the top's tree is
-balanced to that figure, and it comes out different. With the top's own
-scripts as released and only the new partition, a quick timing run of the
-top read setup 28 ps below the release build's. The top's clock
-distribution to the partitions is being reworked, and the top should be
-timed again once that lands.
+The top's timing in this record is that of the top's scripts before its
+new clock distribution. Once that landed, the top was built again on this
+partition: sign-off setup at SS +36.1 ps and hold at FF +11.1 ps, SLVT
+11.1% of the top's cells (run record *Top clock distribution to the
+partitions*, commit ``58b2f91``).
 
 A partition's drop in the top is only what the solver makes of its current
 fed into the middle of each M6 pin. The extra M7 pairs shorten that run,
 which is real, but the gain in the figure is larger than in the silicon,
 where the current enters along the whole pin. The partition's own run
 covers the drop inside it.
+
+At the 0 um alignment, which is the worse one and the one that sign-off now
+solves, the top's worst place after the fix is ``u_part1``, whose VDD
+strap lies 1.8 um from its middle, inside the 2.7 um that the rule leaves
+alone (6.59 mV VDD, 5.70 mV VSS at the virus power by ``make ir-drop``).
 
 The new via stacks raise the markers of the stock via rules that sign-off
 does not judge in the partition (V4.M5.AUX.2 from 8,911 to 10,355,

@@ -183,7 +183,76 @@ Before and after
 The estimator's path lost 18 ps against the release layout, where it was
 +30.1 ps, and the top's skew grew by 5 ps. Both follow from the register
 tree, which now routes its trunks on M6 and M7 and takes three buffers at
-its root. Build B was not signed off and has no exception run, and neither
-build went through the sign-off command here. The partitions' figures in
-this record rest on the release partition, before its grid and clock
-buffer changes.
+its root. Build B was not signed off and has no exception run. The figures
+above rest on the release partition, before its grid and clock buffer
+changes (run record *IR hot spots*).
+
+With the new partition
+----------------------
+
+The partition's new grid moved its own tree from 164 to 156 ps (the view's
+midpoint from 151 to 144 ps at SS), and the top was built again on it, with
+the M7 strap pairs of the hot-spot fix (commit ``ba61f96``). Three things
+showed there.
+
+- Sign-off's timer found no parasitics on the four branch nets of the
+  H-tree, which had the names of the buffers that drive them. A netlist
+  cannot hold a net and a cell of one name, so the nets were renamed
+  (``d224d5c``).
+- The top's SLVT share rose to 28.6%, over the limit of 25%. The flow's own
+  mode still timed the scan ports at the functional period. Its worst
+  slack was -77 ps after the tree and -27 ps at global route, on
+  ``scan_out[5]``, ``[1]`` and ``[0]``, and repair spent SLVT across the
+  top without closing them. The
+  flow's mode now leaves out their setup as the functional mode does
+  (``3cb1cca``): SLVT 11.2%, sign-off setup +27.8 ps and hold +9.6 ps.
+- Sign-off read hold at FF at +7.0 and then +9.6 ps, on scan hops between
+  registers of the channels and of the south strip, where the flow's
+  estimate had put them at its margin of 10 ps. Hold is now repaired to
+  13 ps (``58b2f91``).
+
+.. list-table:: The top on the new partition, sign-off timing and ``make vt-share``
+   :header-rows: 1
+
+   * - Build
+     - Setup, SS
+     - Hold, FF
+     - SLVT of the top
+     - Partitions against the top's mean, flat, SS / FF
+   * - ``ba61f96``
+     - +42.3
+     - +7.0
+     - 28.6%
+     - +5.3 to +9.1 / +5.3 to +8.6
+   * - ``3cb1cca``
+     - +27.8
+     - +9.6
+     - 11.2%
+     - -7.4 to -4.2 / +2.1 to +4.3
+   * - ``58b2f91``
+     - +36.1
+     - +11.1
+     - 11.1%
+     - -5.1 to +0.7 / +3.2 to +7.4
+   * - release layout (``68a6ac9``)
+     - +36.2
+     - +9.0
+     - 23.4%
+     - -16.5 to +24.8 / -9.3 to +8.7
+
+A trial with the setup margin of repair at 40 ps instead gave 26.0% SLVT
+and was dropped. Flat timing of ``58b2f91``:
+
+.. code-block:: text
+
+   mode   corner setup_wns hold_wns hold_in hold_across setup_out hold_out copy_min copy_max skew
+   func   SS          19.3     22.3    27.2        69.4      28.9     22.3     -5.1      0.7 45.9
+   func   FF         159.6      8.6     9.2        29.4     159.6      8.6      3.2      7.4 34.2
+   shift  SS         472.9     22.3    27.2        69.4     472.9     22.3     -5.1      0.7 45.9
+   shift  FF         629.2      8.6     9.2        29.4     629.2      8.6      3.2      7.4 34.2
+
+The worst flat setup, +19.3 ps, lies inside the partitions, and the worst
+outside them is the estimator at +28.9 ps. Every partition is within 7.4 ps
+of the top's mean at both corners. Flat hold at FF is +8.6 ps, against
++9.0 ps on the release layout, on a top path. The same layout is the one
+that the release build of ``e404e0e`` rebuilt.

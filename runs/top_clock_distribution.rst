@@ -240,8 +240,10 @@ showed there.
      - 23.4%
      - -16.5 to +24.8 / -9.3 to +8.7
 
-A trial with the setup margin of repair at 40 ps instead gave 26.0% SLVT
-and was dropped. Flat timing of ``58b2f91``:
+The build of ``58b2f91`` has a top skew of 45.9 ps at SS and 34.2 ps at FF
+(42.0 and 34.3 ps on the release layout) and 23,139 routed cells in the top
+(22,788). A trial with the setup margin of repair at 40 ps instead gave
+26.0% SLVT and was dropped. Flat timing of ``58b2f91``:
 
 .. code-block:: text
 

@@ -55,8 +55,50 @@ their SHA-256 hashes, and ``make signoff`` runs both.
        database. Port delays count from a register clock pin near the mean
        arrival of the built tree (``-reference_pin``).
 
-The power-virus IR record is among the run records, with the worst drop and
-the hot spots before and after the grid fixes.
+Each level's views are written from its routed database. The Liberty views
+are written one corner to a session, because with several corners loaded
+the fast view took the slow corner's clock-to-output. The top's sign-off
+times the partitions through the same views that the hand-off holds for
+``cpr_part``, and reads the partition's GDS in its DRC, LVS and levels
+checks. The top's own LEF, Liberty and SDC are written the same way but no
+check here reads them back. A rebuild from the same commit gives the same
+GDS bytes at both levels (run *GDS that rebuilds to the same bytes*), so a
+hand-off GDS can be compared with its rebuild by its hash.
+
+The *Moonwort-CPR power-virus IR record* gives the workload, the power of
+each level, the bump model, and the worst drop and its places before and
+after the grid fixes.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - north
+     - ``clk`` and ``rst_n`` in the middle, ``eq_valid``, ``eq_pilot``,
+       ``eq_data[127:0]`` (carrier ``c`` above ``u_partc``)
+     - M5
+   * - south
+     - ``dm_valid``, ``dm_data[127:0]`` (carrier ``c`` below ``u_partc``)
+     - M5
+   * - west
+     - ``slx_in[43:0]``, ``slx_out[43:0]``
+     - M4
+   * - east
+     - ``rp_clk``, ``rp_rst_n``, ``rp_req``, ``rp_we``, ``rp_addr[9:0]``,
+       ``rp_wdata[31:0]``, ``rp_ack``, ``rp_rdata[31:0]``, ``scan_en``,
+       ``scan_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - M4
+   * - over the block
+     - ``VDD`` and ``VSS``, as the M9 straps under the bump array
+     - M9
+
+Every signal port is registered next to its pin, apart from the scan ports,
+which go to the chains, and the resets, which go to their synchronizers.
 
 Clocks
 ------
@@ -82,8 +124,18 @@ Clocks
 
 The two clocks are asynchronous and have no phase relation. They meet only
 in the register port, through two-flop synchronizers in each direction, and
-no path between them is timed. The block's tree balances the top's own sinks
-to the insertion delay of the partitions.
+no path between them is timed.
+
+Inside the block, ``clk`` reaches the top's own registers through a tree
+and the partitions through an H-tree of matched buffers and wires, which
+places every partition's registers within 10 ps of the mean of the top's
+(*Moonwort-CPR specification*, Clock distribution). The port budgets count
+from the mean clock arrival at the port registers. The chip must therefore
+clock the adjacent slice block's port registers with the same insertion
+delay as ours, which is 303 ps at SS and 176 ps at FF from the ``clk`` pin
+(release build of ``e404e0e``, clock report on extracted wires), with our
+port registers within 26 ps of that mean. The same holds for the equalizer
+and the demapper registers that face our north and south pins.
 
 Resets
 ------
@@ -311,3 +363,13 @@ Known limitations
        at SS and FF, and their share of power and IR drop, are estimates.
      - Take the run records' figures for these paths as estimates, and
        check them again with the chip's memory models.
+   * - The scan ports are timed for setup in ``shift`` mode alone. In
+       ``func`` mode ``scan_out`` follows functional registers and carries
+       nothing of use, and a value on ``scan_in`` reaches no register.
+     - Sample ``scan_out`` only in ``shift`` mode. Time the chip's scan
+       wiring at the shift rate.
+   * - The static IR figures come from a solver that draws each
+       partition's current at one node, and they cover two alignments of
+       the bump array and one phase of its checkerboard. No dynamic
+       analysis was run.
+     - Run the chip's IR analysis at the block's final place on the array.

@@ -69,6 +69,15 @@ from = ["rst_n", "rp_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
 
+# Scan inputs in functional mode. The constraints time their setup in shift
+# mode alone, so the functional mode takes them as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional mode, so every scan flop takes its functional input and no register takes scan_in; the testbench drives scan_in at random in every functional run"
+
 # Register port, rp_clk to clk
 [[crossing]]
 scheme = "synchroniser"

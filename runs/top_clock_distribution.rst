@@ -112,7 +112,13 @@ The functional mode therefore times their setup no longer
 (``set_false_path -setup`` from ``scan_in`` and to ``scan_out``), and keeps
 their hold. Shift mode times them at its own budget, as before. The
 testbench now drives ``scan_in`` at random in every functional run, which on
-the netlists shows that no register takes it. A scan pipeline register at
+the netlists shows that no register takes it. Sign-off's crossing check
+takes an input without a setup check as asynchronous, and its first whole
+run on this layout failed on the 32 partition chains' inputs
+(``scan_in[31] (asynchronous) to u_part3.scan_in[7]``). They are now a
+``static`` crossing in functional mode, with that reason
+(``signoff/cpr_top.toml``, commit ``c6d018e``), which the check lists as
+not verified. A scan pipeline register at
 the east edge, the other choice, would have changed the frozen RTL, added a
 flop to each of the 36 chains, and still left a path across the die in one
 period of ``clk``.

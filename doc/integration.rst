@@ -133,7 +133,7 @@ places every partition's registers within 10 ps of the mean of the top's
 from the mean clock arrival at the port registers. The chip must therefore
 clock the adjacent slice block's port registers with the same insertion
 delay as ours, which is 303 ps at SS and 176 ps at FF from the ``clk`` pin
-(release build of ``e404e0e``, clock report on extracted wires), with our
+(release build of ``c6d018e``, clock report on extracted wires), with our
 port registers within 26 ps of that mean. The same holds for the equalizer
 and the demapper registers that face our north and south pins.
 

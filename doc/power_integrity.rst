@@ -83,7 +83,7 @@ scales with current. It is shared out as 0.4% to the partition and 2.0% to
 the top, at the virus power, and all percentages here are of the slow
 corner's 0.63 V unless they say otherwise.
 
-Two tools give the figures. Sign-off's ``ir`` check solves each level at
+Two runs give the figures. Sign-off's ``ir`` check solves each level at
 the virus power, at one bump alignment for the top. Our own script,
 ``make ir-drop``, solves with the same solver, resistances, instance
 powers and bump sources at 1.25 times that power, at both alignments, and

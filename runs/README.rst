@@ -286,3 +286,15 @@ folder.
      - 0 router
      - SLVT 11.1%, top cells 23,139
      - *Top clock distribution to the partitions*
+   * - release build 1.0 from a clean checkout
+     - ``c6d018e``
+     - cpr_part, cpr_top
+     - GDS, hand-off views, whole sign-off of both levels at the release
+       bars (PASS)
+     - part +24.1, top +36.1 (sign-off); +19.3 (flat)
+     - 0
+     - part +8.3, top +11.1 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 125,250 cells in all levels, IR 1.53% / 1.34% at 1.25 times
+     - *Release build*

@@ -1,63 +1,100 @@
 Release build
 =============
 
-``make signoff`` on a clean clone of commit ``68a6ac9``, with an empty build
-folder: both levels from the RTL to GDS, the hand-off views of each level,
-the whole sign-off run of the partition and then of the top, and the
-project's own checks. It is the first release build from a clean checkout,
-and took 87 minutes on 15 cores (14 steps passed, 0 failed).
+Release 1.0 is ``make signoff`` on a clean clone of commit ``c6d018e``, with
+an empty build folder: both levels from the RTL to GDS, the hand-off views
+of each level, the whole sign-off run of the partition and then of the top,
+each at the release bars (``--release``), and the project's own checks. It
+took 87 minutes on 15 cores (14 steps passed, 0 failed).
 
 .. code-block:: text
 
-   SIGNOFF PASS cpr_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS cpr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The layouts equal those of the stage builds that the earlier records
-describe: the partition's routed DEF is that of commit ``d9f4223`` and the
-top's that of ``e7a991f``, byte for byte, so the flow repeats exactly at a
-pinned thread count. The GDS files were not compared.
+The outline is in the limits now, and the goals check passes at both
+levels (partition 9,239 um2 against at most 9,240, top 68,584 um2 against
+at most 68,590). Nothing is open in ``signoff/pending``.
 
-Memory power
-------------
+A build of commit ``e404e0e`` just before it (85 minutes, 13 steps passed,
+1 failed) failed only the top's crossings check: the functional mode no
+longer times the scan inputs' setup, so the check took them as asynchronous
+inputs with no entry. Commit ``c6d018e`` lists them as a static crossing
+(run record *Top clock distribution to the partitions*). Its routed DEFs
+and GDS files are byte for byte those of this build at both levels, a
+second pair of clean builds that gave the same GDS.
 
-The change that this build carries is in how sign-off reads the memories'
-power. Sign-off adds each macro's estimate (``power.macro_mw`` of the
-limits) to whatever the macro's Liberty states, and the kit's memory views
-carry placeholder power, 1.345 pJ on every clock edge of a register file.
-At our clock that is about 6 mW a macro, against the specification's 0.9
-and 1.4 mW, so every register file and memory was counted twice, and the
-top failed its IR check at 2.03% on VSS (*Top IR drop*). ``make
-macro-views`` now writes run-time copies of the four memory views without
-their internal and leakage power, timing and pins untouched, and both
-sign-off configurations name them. The first build of this kind (commit
-``0218438``) gave the figures below. Its partition run failed only the
-record check, on the power figure, which was then renewed with ``--record``
-(commit ``407bb95``), and its top run failed only the levels check, which
-reads the partition's verdict.
+What changed since the release build of ``68a6ac9``
+---------------------------------------------------
+
+- The partitions have a clock distribution of their own, an H-tree of
+  matched buffers and wires with delay chains that bring their registers to
+  the mean of the top's own (specification, *Clock distribution*).
+- The scan ports are timed for setup in shift mode alone, in the sign-off
+  modes and in the flow's own mode, and the top repairs hold to 13 ps.
+- The partition's clock buffers stand midway between ground straps, three
+  more M5 strap pairs stand at its row ends, and the top has an M7 strap
+  pair over the middle of ``u_part0`` and ``u_part2`` (run record *IR hot
+  spots*).
+- The IR script solves with sign-off's solver and agrees with it, and
+  sign-off solves the top at the 0 um bump alignment, now the worse one
+  (run record *IR script against sign-off*).
+- The GDS of each level is the same bytes from one build to the next (run
+  record *GDS that rebuilds to the same bytes*).
+
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Memories counted twice
-     - Memories at their estimates
-   * - partition power at the virus workload
-     - 55.8 mW (macros 36.0)
-     - 24.9 mW (macros 5.1)
-   * - top power at the virus workload
-     - 243.6 mW
-     - 113.7 mW
-   * - partition IR drop, VDD / VSS
-     - 0.31% / 0.30%
-     - 0.22% / 0.30%
-   * - top IR drop, VDD / VSS (limit 2.0%)
-     - 1.99% / 2.03%
-     - 0.90% / 0.91%
+     - ``68a6ac9``
+     - ``c6d018e``
+   * - partitions' registers against the top's mean, flat, SS
+     - -16.5 to +24.8 ps
+     - -5.1 to +0.7 ps
+   * - same, FF
+     - -9.3 to +8.7 ps
+     - +3.2 to +7.4 ps
+   * - top's skew, SS / FF (clock report)
+     - 42.0 / 34.3 ps
+     - 45.9 / 34.2 ps
+   * - flat setup, func SS, and its place
+     - +14.4 ps, inside the partitions
+     - +19.3 ps, inside the partitions
+   * - worst flat setup outside the partitions, func SS
+     - +30.1 ps, estimator
+     - +28.9 ps, estimator
+   * - flat hold, func FF
+     - +9.0 ps
+     - +8.6 ps
+   * - sign-off setup SS / hold FF, partition
+     - +19.7 / +7.5 ps
+     - +24.1 / +8.3 ps
+   * - sign-off setup SS / hold FF, top
+     - +36.2 / +9.0 ps
+     - +36.1 / +11.1 ps
+   * - SLVT, partition / top / whole design
+     - 14.3% / 23.4% / 15.8%
+     - 14.3% / 11.1% / 13.7%
+   * - routed cells, partition / top / all levels
+     - 29,978 / 22,788 / 125,132
+     - 29,917 / 23,139 / 125,250
+   * - IR at the virus power, sign-off, partition VDD / VSS
+     - 0.22% / 0.30% of 0.7 V
+     - 0.16% / 0.15% of 0.7 V
+   * - same, top VDD / VSS
+     - 0.90% / 0.91% at 25 um
+     - 0.94% / 0.81% at 0 um
+   * - IR at 1.25 times, both levels, VDD / VSS (``make ir-drop``)
+     - 1.85% / 1.90% of 0.63 V
+     - 1.53% / 1.34% of 0.63 V
 
-The partition's VSS drop hardly moves, because its worst place is the
-macro clock buffer beside a register file at (85.8, 14.6) um, whose own
-current sets it. The top's worst place stays in ``u_part2`` at
-(277.9, 56.1) um.
+The top's IR in sign-off reads higher than before on VDD only because
+sign-off now solves the 0 um alignment, where the old layout read 1.11%
+(7.75 mV) by the script that agrees with it. The 1.25 times figures before
+are those of that script on the old layout, not of the script as it was.
 
 Timing
 ------
@@ -77,37 +114,44 @@ the partitions' views.
      - Hold TT
      - Hold FF
    * - cpr_part, func
-     - +19.7
-     - +265.5
-     - +349.7
-     - +20.4
-     - +12.6
-     - +7.5
+     - +24.1
+     - +266.0
+     - +337.6
+     - +23.5
+     - +14.0
+     - +8.3
    * - cpr_part, shift
-     - +6,536.5
-     - +6,659.9
-     - +6,727.5
-     - +20.4
-     - +12.6
-     - +7.5
+     - +6,527.8
+     - +6,652.7
+     - +6,715.5
+     - +23.5
+     - +14.0
+     - +8.3
    * - cpr_top, func
-     - +36.2
-     - +120.0
-     - +164.0
-     - +22.2
-     - +15.3
-     - +9.0
+     - +36.1
+     - +130.8
+     - +167.9
+     - +25.1
+     - +17.6
+     - +11.1
    * - cpr_top, shift
-     - +521.4
-     - +609.6
-     - +659.8
-     - +22.2
-     - +15.3
-     - +9.0
+     - +480.8
+     - +577.9
+     - +631.8
+     - +25.1
+     - +17.6
+     - +11.1
 
 Flat timing (``make flat-timing``) of the same layouts, with the routed
-partition and its SPEF in each copy, passes: func setup +14.4 ps at SS,
-hold +9.0 ps at FF, and shift met.
+partition and its SPEF in each copy:
+
+.. code-block:: text
+
+   mode   corner setup_wns hold_wns hold_in hold_across setup_out hold_out copy_min copy_max skew
+   func   SS          19.3     22.3    27.2        69.4      28.9     22.3     -5.1      0.7 45.9
+   func   FF         159.6      8.6     9.2        29.4     159.6      8.6      3.2      7.4 34.2
+   shift  SS         472.9     22.3    27.2        69.4     472.9     22.3     -5.1      0.7 45.9
+   shift  FF         629.2      8.6     9.2        29.4     629.2      8.6      3.2      7.4 34.2
 
 Other figures
 -------------
@@ -119,23 +163,23 @@ Other figures
      - cpr_part
      - cpr_top
    * - DRC beyond the stock rules
-     - 0 (21,607 stock markers)
-     - 0 (182,921 stock markers)
+     - 0 (23,837 stock markers)
+     - 0 (190,862 stock markers)
    * - LVS
-     - clean, 0 of 34,267 nets open
-     - clean, 0 of 25,054 nets open
+     - clean, 0 of 34,206 nets open
+     - clean, 0 of 25,442 nets open
    * - router violations
      - 0
      - 0
-   * - clock latency and skew at SS
-     - 163.8 ps, 7.8 ps
-     - 310.8 ps, 42.6 ps
-   * - port registers from the mean at SS
-     - 3.6 ps
-     - 17.1 ps
-   * - placed cells
-     - 29,978
-     - 22,788 (125,132 in all levels)
+   * - clock latency and skew at SS (sign-off)
+     - 154.5 ps, 13.5 ps
+     - 302.2 ps, 39.5 ps
+   * - port registers from the mean at SS (sign-off)
+     - 8.2 ps
+     - 25.4 ps
+   * - power at the virus workload
+     - 24.9 mW (memories 5.0, estimates)
+     - 113.9 mW with the four partitions
    * - coverage, lines and branches
      - 100%, 100%
      - 99.86%, 99.63%
@@ -146,15 +190,16 @@ Other figures
 The project's own checks passed in the same build: the scan shift through
 the 8 chains of the partition and the 36 chains of the top (17,506 flops,
 flat), flat timing, ``make ir-drop`` at 1.25 times the virus power
-(partition 0.40% VDD and 0.46% VSS against 0.5%, top 0.83% and 0.92%
-against 2.5%, both levels 1.23% and 1.38% against 3%), the
-four-state reset check, and the SLVT share (partition 14.3%, top 23.4%,
-whole design 15.8%). ``make ir-drop`` takes the estimates alone for the
-macros, so its figures did not change with the memory views.
+(partition 0.23% VDD and 0.21% VSS against 0.5%, top 1.31% and 1.13% at the
+0 um alignment against 2.5%, both levels 1.53% and 1.34% against 3%), the
+four-state reset check, and the SLVT share. The hand-off views of both
+levels were written (``build/handoff``).
 
 Unchecked
 ---------
 
 The memories' power is the specification's estimate at full activity, so
 the power and IR figures are estimates for that share. Sign-off's levels
-check does not judge flat timing, which our own script covers.
+check does not judge flat timing, which our own script covers. The
+crossing entry for the scan inputs is taken on its reason and printed as
+not verified. The hand-off views of the top are not read back by any check.

@@ -11,7 +11,8 @@ then corrected as stated below, and no requirement was eased. Findings R1 to
 R13 come from that review, and S1 to S5 from a second reading of the
 corrected plan. D1 to D3 are faults found during the design work that
 changed the architecture, each worked through with its failing case in the
-same way.
+same way. E1 to E10 review the change request of release 1.1 and have a
+table of their own at the end.
 
 A finding is serious where the planned design would miss a requirement or
 lose a carrier, and minor where it costs a little performance or leaves a
@@ -253,3 +254,162 @@ Phases are in units of 2 pi / 256, ``P`` is the number of test phases and
        register of its own. An aligned neighbor's word (at ``+ 16``) still
        lands in the window.
      - Top placement run record. Bench run ``slx_misaligned``.
+
+Release 1.1: loss-of-lock count
+-------------------------------
+
+Release 1.1 adds the read-only register ``LOCK_LOSSES`` as a functional ECO
+of the released top layout. The search's own loss term (the losing miss) is
+taken out through the estimator and the top to a 16-bit saturating counter
+in the ``clk`` side of the register port, which a register read samples in
+its access cycle. The behaviour is in the *Moonwort-CPR specification*,
+Pilot-position search, and the *Moonwort-CPR interface*, Register map. We
+worked the cases below through the RTL change and the ECO in the same way
+as the plan. The bench case ``lock_losses``, which the run ``midframe_restart``
+plays after its own case, loses and regains lock several times, compares reads of the count with the model's at several points, one
+of them a read while a loss is counted, and lets ``pilot_enable`` fall while
+locked. The unit bench of the port core drives the counter's loss input
+itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A register read is sampled at the end of the core's access cycle,
+       and a loss that takes effect at the end of the same cycle is added
+       by the same clock edge. With a count of 2 and such a loss, the read
+       returns 2 and the next read 3. Unless one outcome is stated, the
+       bench and the software can disagree by one.
+     - minor
+     - The interface document states the outcome (Requests that meet): the
+       read returns the count as it stands in its access cycle, and the
+       loss shows in the next read. No loss is missed, because the count
+       itself is exact.
+     - Bench case ``lock_losses`` (run ``midframe_restart``), with a read while a loss is counted.
+       Mutants on the new logic.
+   * - E2
+     - ``pilot_enable`` falls while the search is locked. At the next block
+       start the search is cleared and ``locked`` falls with no miss. A
+       count taken from the fall of ``locked`` would count it as a loss,
+       and a count kept inside the search would be cleared with it.
+     - none
+     - The loss term is formed only from a result that takes effect while
+       the search is enabled, and the count sits in the port, outside the
+       search, so the clear neither counts nor clears it. A loss that takes
+       effect between the write and that block start still counts, because
+       the bit is sampled at the start of a block.
+     - Bench case ``lock_losses`` (run ``midframe_restart``), with ``pilot_enable`` falling while
+       locked. Mutants on the new logic (loss term taken from another
+       term).
+   * - E3
+     - A loss of lock takes effect in the cycle at pair time
+       ``32(w + 1) + 19``, in which an acquisition sets ``anchored``.
+       ``anchored`` stays set, as the specification says, and ``STATUS``
+       shows ``locked`` 0 and ``anchored`` 1.
+     - none
+     - The count follows the loss term alone, whatever ``anchored`` does,
+       so the loss is counted once. A loss and a new lock never take effect
+       in one cycle, because one needs ``locked`` set and the other clear.
+     - Bench case ``lock_losses`` (run ``midframe_restart``) compares the count with the model's. No
+       run is aimed at this cycle.
+   * - E4
+     - ``rst_n`` falls while the search is losing lock. The search and the
+       count take the same pipelined reset, so in the first cycle of that
+       reset the search can still form a loss from its old state.
+     - none
+     - The counter's reset has priority over its increment, so the count
+       is 0 after the reset. The search is cleared with it and cannot lose
+       lock again before it has locked. A read held over the reset is
+       performed after it and returns 0.
+     - Unit bench of the port core, which clears the count with ``rst_n``.
+       Mutants on the new logic (clear removed).
+   * - E5
+     - One more loss at 0xFFFF would wrap the count to 0, and software that
+       takes the difference of two reads would see far fewer losses than
+       there were. The top bench can hardly reach the limit, which takes
+       65,535 losses of at least seven pilot results each (three hits and
+       four misses).
+     - minor
+     - The counter stops at 0xFFFF until a reset of ``rst_n``. The limit is
+       shown by a unit bench of the port core that drives its loss input
+       directly.
+     - Unit bench of the port core, which drives the count to 0xFFFF and
+       beyond. Mutants on the new logic (saturation compare wrong or
+       removed).
+   * - E6
+     - A reset of ``rp_rst_n`` alone cuts a read of ``LOCK_LOSSES``, or
+       software counts losses across a reset of ``rst_n`` alone.
+     - none
+     - The count is in the ``clk`` domain on its pipelined reset, and the
+       port core has no ``rp_rst_n`` input, so ``rp_rst_n`` alone leaves
+       the count. A read has no side effect and can be made again. A reset
+       of ``rst_n`` alone clears it with ``CONTROL``, so software that
+       counts across such a reset adds the last value that it read before.
+     - Unit bench of the port core, which clears the count with ``rst_n``.
+       No run applies ``rp_rst_n`` alone while a count stands, so that
+       half rests on the RTL.
+   * - E7
+     - Software writes ones to 0x205. Before the change the address was
+       unlisted, and the bench run ``regport`` still writes ones there and
+       reads back zero as from an unlisted address.
+     - minor
+     - A write to ``LOCK_LOSSES`` is acknowledged and changes nothing, as
+       at every other read-only register, and the interface document now
+       states this for all of them. The read-back of zero in ``regport``
+       stays right because no loss is counted at that point of the run,
+       and it still shows that the write changed nothing.
+     - Bench run ``regport``.
+   * - E8
+     - The loss term is not registered. It is formed in the estimator from
+       the hit test on the pilot test's totals, the tag compare and the
+       miss count, and must reach the counter in the port core in the same
+       cycle. At a block start it also depends on ``pilot_enable``, which
+       comes from the port's ``CONTROL`` register, so that path goes to
+       the search and back within one cycle. In the release build the
+       estimator held the top's worst setup outside the partitions
+       (+28.9 ps flat, ``func`` at SS, run *Release build*), and the term
+       gains a load outside it.
+     - minor
+     - None in the RTL, which the ECO takes as it is. Should the path fail,
+       the loss term would be registered in the search, which moves the
+       read rule of E1 by one cycle and changes the interface document
+       with it.
+     - The ECO's sign-off run (setup and hold of the patched layout in
+       both modes).
+   * - E9
+     - Synthesis of the patched copy gives the 16 counter flops as plain
+       flops, and the ECO copies the changed registers into the routed
+       top. Left plain, they are outside every chain against full scan, and
+       the flat scan shift still passes, because it follows only the scan
+       flops of the netlist and the listing. Stitched into a chain, they
+       change its length and, with QN to SI, its polarity.
+     - serious
+     - The new flops become scan flops in the top's ``clk`` chains (32 to
+       34, never the ``rp_clk`` chain 35), as the specification requires
+       of every flop but the four reset-synchronizer flops, and the chain
+       listing is written again with them. The placement check's count of
+       plain flops (four) must be run on the ECO's layout as well, because
+       the scan shift cannot see a plain flop.
+     - The flat scan shift on the patched netlist. The ECO's sign-off run.
+   * - E10
+     - The ECO places the new cells (the 16 flops, the increment and the
+       saturation compare, the wider read mux) in the routed top. Placed far
+       from the port core or the search, they lengthen the path of E8. The
+       new flops join a leaf of the top's built clock tree and move the
+       arrival of its other registers, against which the partitions are
+       aligned within 10 ps (*Moonwort-CPR specification*, Clock
+       distribution). A cell moved or resized outside the change would
+       break the released layout.
+     - minor
+     - The ECO changes only the patched registers' logic and leaves the
+       pins, the partitions and the partitions' clock distribution as
+       released.
+     - The ECO's sign-off run: equivalence against the new synthesis, the
+       released layout kept, placement, routing, clocks and timing, DRC
+       and LVS. Flat timing of the patched top.

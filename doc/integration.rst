@@ -15,13 +15,28 @@ interface*, and the behaviour behind them in the *Moonwort-CPR
 specification*. These notes cover what the chip needs to place and connect
 the block.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register for the control software, ``LOCK_LOSSES`` at
+word address 0x205, which counts the losses of lock of the pilot search
+(*Moonwort-CPR interface*, Register map). In release 1.0 that address read
+zero. The change is a functional ECO of the released layout, and nothing
+else moves: the pins, the ports, the pins of the timing views and the
+clocks are those of release 1.0. The chip therefore needs no change beyond
+taking the new views.
+
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout, and none of them is
 kept in the repository. ``make handoff LEVEL=cpr_part`` and ``LEVEL=cpr_top``
 collect each level's views in ``build/handoff/LEVEL``, with a manifest of
-their SHA-256 hashes, and ``make signoff`` runs both.
+their SHA-256 hashes, and ``make signoff`` runs both. The top of release 1.1
+is the ECO's layout, whose views ``make handoff LEVEL=cpr_top LAYOUT=eco``
+collects in ``build/handoff/cpr_top_eco``, under the same file names. The
+hashes of each release's GDS and manifests are kept in ``runs/``
+(``release_1.0.sha256`` and ``release_1.1.sha256``).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +56,10 @@ their SHA-256 hashes, and ``make signoff`` runs both.
      - SS (0.63 V, 100 C), FF and TT, one file per corner, each written in a
        session of its own from the constraints' view mode, which has no
        port drivers or loads. The top's views time the partitions by their
-       views of the same corner.
+       views of the same corner. From release 1.1 the clock-to-output arcs
+       of the SS view carry the 5% late derate and those of the FF view the
+       5% early derate, as sign-off times the paths behind the outputs; the
+       TT view is nominal.
    * - Verilog netlist and DEF
      - ``cpr_top``, ``cpr_part``
      - The top's netlist instantiates ``cpr_part`` four times and the two
@@ -60,8 +78,14 @@ are written one corner to a session, because with several corners loaded
 the fast view took the slow corner's clock-to-output. The top's sign-off
 times the partitions through the same views that the hand-off holds for
 ``cpr_part``, and reads the partition's GDS in its DRC, LVS and levels
-checks. The top's own LEF, Liberty and SDC are written the same way but no
-check here reads them back. A rebuild from the same commit gives the same
+checks. The top's own LEF, Liberty and func SDC are read back by ``make
+handoff-check LEVEL=cpr_top`` as the chip would read them: the LEF's pins,
+supply straps and outline against the routed DEF, the SDC against the
+specification's limits, and a timing run of the Liberty views alone at the
+port budgets against sign-off's slack at each port (run *Hand-off views
+read back as the chip reads them*). The release 1.0 views failed that
+check on 141 outputs, whose clock-to-output arcs the writer had left
+without the OCV derate, 12 to 22 ps better than sign-off at SS. A rebuild from the same commit gives the same
 GDS bytes at both levels (run *GDS that rebuilds to the same bytes*), so a
 hand-off GDS can be compared with its rebuild by its hash.
 

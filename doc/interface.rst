@@ -332,8 +332,9 @@ synchronizer has released.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read zero and ignore
-writes. All registers are in the ``clk`` domain and reset by ``rst_n``.
+Addresses are word addresses. Unlisted addresses read zero. A write to an
+unlisted address or to a read-only register is acknowledged and changes
+nothing. All registers are in the ``clk`` domain and reset by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +383,21 @@ writes. All registers are in the ``clk`` domain and reset by ``rst_n``.
      - RO
      - 0
      - bits 15:0, count of windows in which a pilot counted, wrapping
+   * - 0x205
+     - ``LOCK_LOSSES``
+     - RO
+     - 0
+     - bits 15:0, count of losses of lock of the pilot search, saturating
+
+``LOCK_LOSSES`` lets software see how often the pilot search loses lock
+without polling ``STATUS``. It counts the results that clear ``locked`` by
+the fourth miss in a row (*Moonwort-CPR specification*, Pilot-position
+search) and stops at 0xFFFF. Bits 31:16 read zero. Only a reset of
+``rst_n`` clears it, and a reset of ``rp_rst_n`` alone leaves it as it is.
+Clearing ``pilot_enable`` stops the search at the next block without a
+loss, so ``locked`` falls and the count neither rises nor clears. A read
+has no side effect, so a read cut by a reset of ``rp_rst_n`` can simply be
+made again.
 
 The pilot and coefficient stores are not reset, and they hold unknown data
 after power-up. ``pilot_enable`` and ``reload_enable`` must stay low until
@@ -414,6 +430,11 @@ Requests that meet
      - Not atomic. Each of the four writes is seen by the first reload that
        reads the row after it, so a reload between the writes loads a set
        made of old and new taps. Rewrite an idle plan and switch to it.
+   * - Read of ``LOCK_LOSSES`` against a loss of lock
+     - The read returns the count as it stands in the cycle in which the
+       core performs the access, so a loss whose result takes effect at the
+       end of that cycle is not in the value read and shows in the next
+       read.
    * - Two port requests
      - Cannot meet: the handshake carries one transfer at a time.
    * - Access in the first cycle after a ``rst_n`` reset

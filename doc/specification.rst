@@ -412,6 +412,17 @@ Each miss moves the hypothesis by exactly one entry, so the search visits
 every position. A stream whose next pilot is entry ``e``, met with the
 pointer at ``p``, locks after ``(e - p) mod 256`` misses and three hits.
 
+Every loss of lock, the fourth miss in a row that clears ``locked``, adds one
+to a loss count (16 bits, saturating), which software reads as
+``LOCK_LOSSES``. The count is kept apart from the search's hit and miss
+counts, in the ``clk`` side of the register port, and takes the same
+pipelined reset as the search. A reset of ``rst_n`` clears it, but a
+``pilot_enable`` of 0 does not. A search cleared by that bit also counts no
+loss, because a result can only lose lock while the search is enabled, so
+``locked`` falls and the count stays. For example, a search that locks,
+loses lock after four bad pilots, locks again on the same entry and is then
+stopped by software leaves a count of 1.
+
 Master and adjustment
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -754,6 +765,26 @@ delay chains up to 5 ps, and the difference between two builds about 4 ps.
 The partition's views place its registers 8 ps (SS) and 4 ps (FF) later
 than flat timing does, so the chains aim 4 ps early at both corners.
 
+Release 1.1 layout
+------------------
+
+Release 1.1 builds the loss count into the routed top of release 1.0 as a
+functional ECO, so the partitions and every cell of the release stay where
+they are. The change adds the 16 flops of ``LOCK_LOSSES`` and changes the D
+logic of the 16 low bits of the port's read data. The ECO takes the fan-in
+cones of these 32 registers from a synthesis of the changed RTL and places
+their gates beside the pins that they connect, between the pilot test and
+the port core in the band. The loss term is formed again from the pilot
+test's totals, next to them, rather than taken from the search's own gates,
+whose names synthesis does not keep. The old read-data gates of those 16
+bits drive nothing after the change and are removed.
+
+The new flops are scan flops like every other flop of the top. Each hangs
+on the nearest leaf of the ``clk`` register tree, four at most on one leaf,
+and they join the ends of chains 32 to 34 ahead of the scan outputs, so that
+the three chains hold 1,008, 1,008 and 1,007 flops. The partitions' chains
+and chain 35 are unchanged.
+
 Register port
 -------------
 
@@ -765,3 +796,23 @@ on ``rp_clk``, the core performs it on ``clk`` behind a two-flop
 synchronizer, and the acknowledge returns through a two-flop synchronizer on
 ``rp_clk``. The register map, the transfer time and the outcome of each
 collision are in the interface document.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Change
+   * - 1.0
+     - First release, the build of commit ``c6d018e``, handed off with the
+       RTL frozen at commit ``5cbd1d2``.
+   * - 1.1
+     - The loss-of-lock count ``LOCK_LOSSES`` (see Pilot-position search),
+       a change request after hand-off so that the control software can
+       follow losses of lock without polling ``STATUS``. It is the one RTL
+       change since the freeze at ``5cbd1d2``. The frozen RTL is kept as it
+       is, and the change is applied to a copy of it and built into the
+       released top layout as a functional ECO. Nothing changes at the pins.

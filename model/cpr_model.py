@@ -23,6 +23,7 @@ ADDR_STATUS = 0x201
 ADDR_FRAME_MISMATCH = 0x202
 ADDR_MASTER = 0x203
 ADDR_UPDATES = 0x204
+ADDR_LOCK_LOSSES = 0x205
 CONTROL_MASK = 0x3F03
 
 COS = [round(127 * math.cos(2 * math.pi * p / 256)) for p in range(256)]
@@ -200,6 +201,7 @@ class _Run:
         self.control = 0
         self.mismatch = 0
         self.updates = 0
+        self.lock_losses = 0
 
         # tracking state by block
         blocks = self.cycles // BLOCK
@@ -234,17 +236,24 @@ class _Run:
 
         self.slx_out = [0] * self.cycles
 
+        # registers as a read performed in each cycle finds them
+        self.status_seen = []
+        self.lock_losses_seen = []
+
         idle = (0, 0, 0)
         for t in range(self.cycles):
+            self.status_seen.append(self._status())
+            self.lock_losses_seen.append(self.lock_losses)
             self._cycle(t, stream[t] if t < self.length else idle)
 
         self._outputs()
         self.registers = {
             ADDR_CONTROL: self.control,
-            ADDR_STATUS: self.locked | (self.anchored << 1) | (self.ptr << 8),
+            ADDR_STATUS: self._status(),
             ADDR_FRAME_MISMATCH: self.mismatch,
             ADDR_MASTER: self.master[blocks],
             ADDR_UPDATES: self.updates,
+            ADDR_LOCK_LOSSES: self.lock_losses,
         }
 
     # register port
@@ -261,6 +270,17 @@ class _Run:
         if addr < 0x200:
             return self.model.coef_store[addr - 0x100]
         return self.registers.get(addr, 0)
+
+    def read_in_cycle(self, addr, cycle):
+        """A read of STATUS or LOCK_LOSSES performed in the given cycle, which sees none of its own updates."""
+        if addr == ADDR_STATUS:
+            return self.status_seen[cycle]
+        if addr == ADDR_LOCK_LOSSES:
+            return self.lock_losses_seen[cycle]
+        raise ModelError(f"no read in a given cycle for address {addr:#x}")
+
+    def _status(self):
+        return self.locked | (self.anchored << 1) | (self.ptr << 8)
 
     # one pair time
 
@@ -414,6 +434,7 @@ class _Run:
                         self.locked = self.anchored = 0
                         self.hits = self.misses = 0
                         self.gen += 1
+                        self.lock_losses = min(self.lock_losses + 1, 0xFFFF)
                         self.events.append((t, "loss", index))
                 else:
                     self.hits = 0

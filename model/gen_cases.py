@@ -7,8 +7,8 @@ import random
 import sys
 
 from channel import Traffic, Trajectory, decision_errors, random_pilot_store
-from cpr_model import (ADDR_CONTROL, ADDR_FRAME_MISMATCH, ADDR_MASTER, ADDR_STATUS, ADDR_UPDATES,
-                       BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, CprModel, ModelError, slx_word)
+from cpr_model import (ADDR_CONTROL, ADDR_FRAME_MISMATCH, ADDR_LOCK_LOSSES, ADDR_MASTER, ADDR_STATUS,
+                       ADDR_UPDATES, BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, CprModel, ModelError, slx_word)
 
 GENERATOR = "model/gen_cases.py"
 PILOT_SEED = 1
@@ -42,6 +42,8 @@ class Case:
         self.preload = []
         self.control = []
         self.timed = []
+        self.timed_reads = []
+        self.exact_reads = []
         self.reads = list(FINAL_READS)
         self.after = None
         self.ends_in_reset = False
@@ -476,6 +478,54 @@ def case_reload(phases, store):
     return case
 
 
+LOSS_SPACING = 5
+LOSS_RUNS = [420, 600, 1520, 1640]
+LOSS_SHORT_RUN = 320
+LOSS_OFF = 1024
+LOSS_ON = 1344
+LOSS_IGNORED_WRITE = 800
+
+
+def case_lock_losses(phases, store):
+    case = Case("lock_losses", "losses of lock from runs of four corrupted pilots, a read in the cycle that "
+                "counts a loss, pilot_enable cleared while locked, and a write to LOCK_LOSSES", 1840, seed=1204)
+    traffic = case.traffic
+    traffic.set_valid(START, case.length - TAIL)
+
+    # the search misses three times before it meets entry 3, and locks on the third hit after that
+    entry = traffic.pilots_every(LOSS_SPACING, START, 1000, entry=3)
+
+    # while pilot_enable is low a run of back-to-back pilots takes the stream round to entry 4,
+    # so the search misses four times once it is set again
+    burst = 256 + 4 - entry
+    entry = traffic.pilots_every(1, 1100, 1100 + burst, entry=entry)
+    traffic.pilots_every(LOSS_SPACING, 1400, case.length - 2 * TAIL, entry=entry)
+
+    case.short_run = traffic.corrupt_pilots(LOSS_SHORT_RUN, 3)
+    case.notes.append("pilot cycles " + ", ".join(map(str, case.short_run)) + " carry random symbols, "
+                      "three misses that keep the lock")
+    case.loss_runs = [traffic.corrupt_pilots(first, 4) for first in LOSS_RUNS]
+    for run in case.loss_runs:
+        case.notes.append("pilot cycles " + ", ".join(map(str, run)) + " carry random symbols, so the lock is "
+                          f"lost in cycle {run[-1] + PILOT_LATENCY}")
+    traffic.phase = smooth_phases((15.0, -50.0, 80.0, 160.0), (1.0, -1.0, 2.0, 0.0), phases)
+    traffic.noise = 1.0
+    case.preload = pilot_preload(store)
+    case.control = [(ADDR_CONTROL, control())]
+    case.timed = [(LOSS_IGNORED_WRITE, ADDR_LOCK_LOSSES, 0xFFFFFFFF),
+                  (LOSS_OFF, ADDR_CONTROL, control(pilots=False)),
+                  (LOSS_ON, ADDR_CONTROL, control())]
+    case.timed_reads = [(288, ADDR_LOCK_LOSSES), (480, ADDR_LOCK_LOSSES), (896, ADDR_LOCK_LOSSES),
+                        (1120, ADDR_STATUS), (1216, ADDR_LOCK_LOSSES), (1600, ADDR_LOCK_LOSSES)]
+    case.exact_reads = [(case.loss_runs[1][-1] + PILOT_LATENCY, ADDR_LOCK_LOSSES)]
+    case.notes.append(f"pilot_enable falls in the block from cycle {LOSS_OFF + BLOCK} with the search locked, "
+                      f"and is set again from cycle {LOSS_ON + BLOCK}")
+    case.notes.append("the exact read is performed in the cycle in which the second loss is counted, "
+                      "and finds the count before it")
+    case.reads = FINAL_READS + [ADDR_LOCK_LOSSES]
+    return case
+
+
 # Checks on a built case
 
 def check_case(case, run):
@@ -503,6 +553,16 @@ def check_case(case, run):
             before = case.control_at(cycle)
             if (before ^ data) & PILOT_ENABLE and any(traffic.pilot[t] is not None for t in window):
                 problems.append(f"pilot_enable changes in cycle {cycle} with pilots nearby")
+
+    operations = sorted([cycle for cycle, _, _ in case.timed] + [cycle for cycle, _ in case.timed_reads]
+                        + [cycle - 16 for cycle, _ in case.exact_reads])
+    for earlier, later in zip(operations, operations[1:]):
+        if later - earlier < MIN_TIMED_GAP:
+            problems.append(f"port operations in cycles {earlier} and {later} are closer than {MIN_TIMED_GAP}")
+    for cycle, addr in case.timed_reads:
+        seen = {run.read_in_cycle(addr, t) for t in range(cycle, cycle + BLOCK + 1)}
+        if len(seen) != 1 or cycle < first_allowed or cycle >= case.length:
+            problems.append(f"R read of {addr:03x} in cycle {cycle} can find {len(seen)} values")
 
     if not case.ends_in_reset and any(run.slx_out[case.length:]):
         problems.append("an slx_out word falls after the stream")
@@ -532,6 +592,9 @@ def write_case(case, folder, stim, run, phases):
     lines += [f"P {addr:03x} {data:08x}" for addr, data in case.preload]
     lines += [f"C {addr:03x} {data:08x}" for addr, data in case.control]
     lines += [f"T {cycle} {addr:03x} {data:08x}" for cycle, addr, data in case.timed]
+    lines += [f"R {cycle} {addr:03x} {run.read_in_cycle(addr, cycle + BLOCK // 2):08x}"
+              for cycle, addr in case.timed_reads]
+    lines += [f"X {cycle} {addr:03x} {run.read_in_cycle(addr, cycle):08x}" for cycle, addr in case.exact_reads]
     lines += [f"E {addr:03x} {run.read(addr):08x}" for addr in case.reads]
     with open(os.path.join(folder, "setup.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -544,16 +607,16 @@ def write_case(case, folder, stim, run, phases):
 
 
 def read_case(folder):
-    setup = {"P": [], "C": [], "T": [], "E": []}
+    setup = {"P": [], "C": [], "T": [], "E": [], "R": [], "X": []}
     with open(os.path.join(folder, "setup.txt")) as handle:
         for line in handle:
             fields = line.split("#", 1)[0].split()
             if not fields:
                 continue
             kind = fields[0]
-            if kind == "T":
+            if kind in ("T", "R", "X") and len(fields) == 4:
                 setup[kind].append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
-            elif kind in setup and len(fields) == 3:
+            elif kind in ("P", "C", "E") and len(fields) == 3:
                 setup[kind].append((int(fields[1], 16), int(fields[2], 16)))
             else:
                 raise ValueError(f"{folder}: bad setup line: {line.strip()}")
@@ -591,13 +654,23 @@ def verify(folder, model):
     for addr, data in setup["E"]:
         if run.read(addr) != data:
             problems.append(f"E {addr:03x}: model reads {run.read(addr):08x}, file has {data:08x}")
+    # a timed read is performed between 2 and 15 cycles after it is raised
+    for cycle, addr, data in setup["R"]:
+        seen = {run.read_in_cycle(addr, t) for t in range(cycle + 2, cycle + 16)}
+        if seen != {data}:
+            problems.append(f"R {cycle} {addr:03x}: model reads {sorted(seen)}, file has {data:08x}")
+    for cycle, addr, data in setup["X"]:
+        if run.read_in_cycle(addr, cycle) != data:
+            problems.append(f"X {cycle} {addr:03x}: model reads {run.read_in_cycle(addr, cycle):08x}, "
+                            f"file has {data:08x}")
     return problems
 
 
 # Main
 
 BUILDERS = [case_virus, case_reset_a, case_reset_b, case_midframe, case_midframe_restart,
-            case_pilot_burst, case_slx_misaligned, case_gaps, case_ramps, case_quadrant, case_reload]
+            case_pilot_burst, case_slx_misaligned, case_gaps, case_ramps, case_quadrant, case_reload,
+            case_lock_losses]
 CASE_ORDER = [(builder.__name__[len("case_"):], "reset_a" if builder is case_reset_b else None)
               for builder in BUILDERS]
 
@@ -662,6 +735,8 @@ def expectations(case, run, sent):
         missed = [outcome.get(t) for t in case.lost]
         if missed != ["miss"] * 4 or len(losses) != 1 or losses[0] < case.lost[-1] or not relocks:
             problems.append(f"four corrupted pilots give {missed}, losses {losses}, locks after {relocks}")
+    if case.name == "lock_losses":
+        problems += lock_loss_expectations(case, run)
     if case.name == "slx_misaligned" and run.registers[ADDR_FRAME_MISMATCH] != case.expected_mismatch:
         problems.append(f"FRAME_MISMATCH {run.registers[ADDR_FRAME_MISMATCH]}, "
                         f"expected {case.expected_mismatch}")
@@ -692,6 +767,45 @@ def expectations(case, run, sent):
                 errors -= sum(e for e, _ in decision_errors(run, sent, QUADRANT_STEP, QUADRANT_STEP + 4 * BLOCK))
             if errors:
                 problems.append(f"{errors} wrong decisions after the carriers settle")
+    return problems
+
+
+def lock_loss_expectations(case, run):
+    problems = []
+    outcome = {e[0] - PILOT_LATENCY: e[1] for e in run.events if e[1] in ("hit", "miss")}
+    locks = [e[0] for e in run.events if e[1] == "lock"]
+    losses = [e[0] for e in run.events if e[1] == "loss"]
+    expected = [pilots[-1] + PILOT_LATENCY for pilots in case.loss_runs]
+    if losses != expected:
+        problems.append(f"losses in cycles {losses}, expected {expected}")
+    for pilots in [case.short_run] + case.loss_runs:
+        seen = [outcome.get(t) for t in pilots]
+        if seen != ["miss"] * len(pilots):
+            problems.append(f"corrupted pilots {pilots} give {seen}")
+
+    # locked again after every loss, and locked when pilot_enable falls
+    for loss, later in zip(losses, losses[1:] + [case.length]):
+        if not any(loss < t < later for t in locks):
+            problems.append(f"no lock between the loss in cycle {loss} and cycle {later}")
+    off = case.timed[1][0] + BLOCK
+    if run.status_seen[off - 1] & 1 != 1 or run.status_seen[off + 1] != 0:
+        problems.append(f"STATUS {run.status_seen[off - 1]:x} before and {run.status_seen[off + 1]:x} "
+                        f"after pilot_enable falls")
+
+    # the search misses while unlocked after pilot_enable is set again, and none of them counts
+    on = case.timed[2][0] + BLOCK
+    relock = next((t for t in locks if t > on), case.length)
+    searching = [t for t, kind in outcome.items() if kind == "miss" and on < t + PILOT_LATENCY < relock]
+    if not searching:
+        problems.append("no miss while unlocked after pilot_enable is set again")
+    if run.lock_losses_seen[relock] != run.lock_losses_seen[off - 1]:
+        problems.append("LOCK_LOSSES changes between the fall of pilot_enable and the next lock")
+
+    cycle, _ = case.exact_reads[0]
+    if len(losses) < 2 or cycle != losses[1]:
+        problems.append(f"the exact read in cycle {cycle} is not in the cycle of the second loss")
+    if run.registers[ADDR_LOCK_LOSSES] != len(case.loss_runs):
+        problems.append(f"LOCK_LOSSES ends at {run.registers[ADDR_LOCK_LOSSES]}")
     return problems
 
 

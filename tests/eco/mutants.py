@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Hand-written mutants of the LOCK_LOSSES change, each run against the tests that should catch it."""
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+DESIGN = os.path.join(ROOT, "designs", "cpr_top_eco.json")
+DESIGN_SOURCE = "build/cpr_top_eco/source"
+MACRO_MODELS = ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_256x32.sv",
+                "rtl/models/fakeregfile_32x46.sv", "rtl/models/fakeregfile_64x64.sv"]
+UNIT_FILES = ["rtl/common/cpr_sync2.sv", "rtl/common/cpr_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv",
+              "rtl/top/cpr_port_core.sv"]
+UNIT_BENCH = os.path.join(ROOT, "tests", "eco", "port_core_tb.sv")
+PERIOD_NS = "0.8888"
+RUN_TIMEOUT_S = 120
+
+CORE = "rtl/top/cpr_port_core.sv"
+SEARCH = "rtl/top/cpr_pilot_search.sv"
+TOP = "rtl/top/cpr_top.sv"
+# The lock_losses case runs in the midframe_restart run, after its own case
+BOTH = ["unit", "test=midframe_restart"]
+BENCH = ["test=midframe_restart"]
+
+# name, file, text, replacement, tests
+MUTANTS = [
+    ("count never", CORE,
+     "lock_losses <= lock_losses + 16'd1;", "lock_losses <= lock_losses;", BOTH),
+    ("count condition inverted", CORE,
+     "else if (lock_lost && (lock_losses != 16'hffff))", "else if (!lock_lost && (lock_losses != 16'hffff))", BOTH),
+    ("count in every cycle", CORE,
+     "else if (lock_lost && (lock_losses != 16'hffff))", "else if (lock_losses != 16'hffff)", BOTH),
+    ("saturation at 16'hfffe", CORE,
+     "(lock_losses != 16'hffff)", "(lock_losses != 16'hfffe)", BOTH),
+    ("saturation removed", CORE,
+     "else if (lock_lost && (lock_losses != 16'hffff))", "else if (lock_lost)", BOTH),
+    ("read decode at 0x204", CORE,
+     "10'h205: register_value = {16'd0, lock_losses};", "10'h204: register_value = {16'd0, lock_losses};", BOTH),
+    ("read decode at 0x206", CORE,
+     "10'h205: register_value = {16'd0, lock_losses};", "10'h206: register_value = {16'd0, lock_losses};", BOTH),
+    ("read bits shifted up by one", CORE,
+     "register_value = {16'd0, lock_losses};", "register_value = {15'd0, lock_losses, 1'b0};", BOTH),
+    ("read bits 31:16 not zero", CORE,
+     "register_value = {16'd0, lock_losses};", "register_value = {lock_losses, lock_losses};", BOTH),
+    ("reset value 1", CORE,
+     "      lock_losses <= 16'd0;", "      lock_losses <= 16'd1;", BOTH),
+    ("reset removed", CORE,
+     "    if (!rst_n)\n      lock_losses <= 16'd0;\n    else if", "    if (1'b0)\n      lock_losses <= 16'd0;\n    else if",
+     BOTH),
+    ("cleared by pilot_enable", CORE,
+     "    if (!rst_n)\n      lock_losses <= 16'd0;", "    if (!rst_n || !pilot_enable)\n      lock_losses <= 16'd0;",
+     BOTH),
+    ("lock_lost tied low at the port core", TOP,
+     ".lock_lost      (lock_lost),", ".lock_lost      (1'b0),", BENCH),
+    ("lock_lost taken from window_update", TOP,
+     ".lock_lost      (lock_lost),", ".lock_lost      (window_update),", BENCH),
+    ("lock_lost on the third miss", SEARCH,
+     "assign lock_lost = result_miss & locked & (miss_count == 2'd3);",
+     "assign lock_lost = result_miss & locked & (miss_count == 2'd2);", BENCH),
+    ("lock_lost on a miss while unlocked too", SEARCH,
+     "assign lock_lost = result_miss & locked & (miss_count == 2'd3);",
+     "assign lock_lost = result_miss & (locked ? (miss_count == 2'd3) : 1'b1);", BENCH),
+    ("lock_lost when pilot_enable clears the lock", SEARCH,
+     "assign lock_lost = result_miss & locked & (miss_count == 2'd3);",
+     "assign lock_lost = (result_miss & locked & (miss_count == 2'd3)) | (locked & !enable);", BENCH),
+]
+
+
+def log_tail(path, lines=5):
+    try:
+        with open(path, errors="replace") as handle:
+            return "".join(handle.readlines()[-lines:])
+    except OSError:
+        return ""
+
+
+def verilate(files, top, folder, threads):
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", top, "-Mdir", folder] + files
+    log = os.path.join(folder, "build.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+    if result.returncode != 0:
+        raise RuntimeError(f"build of {top} failed, see {log}:\n{log_tail(log)}")
+    return os.path.join(folder, f"V{top}")
+
+
+def run_binary(binary, arguments, log, verdict_line):
+    """True when the run passes, False when it fails or hangs."""
+    with open(log, "w") as handle:
+        try:
+            subprocess.run([binary] + arguments, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                           timeout=RUN_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            return False
+    with open(log, errors="replace") as handle:
+        lines = [line.strip() for line in handle]
+    verdicts = [line for line in lines if line.endswith(" PASS") or line.endswith(" FAIL")]
+    return bool(verdicts) and verdicts[-1] == verdict_line and not any(line.endswith(" FAIL") for line in verdicts)
+
+
+class Tests:
+    """Builds each bench of one copy of the sources at most once, and runs its tests."""
+
+    def __init__(self, source, folder, threads):
+        self.source = source
+        self.folder = folder
+        self.threads = threads
+        self.binaries = {}
+
+    def binary(self, kind):
+        if kind not in self.binaries:
+            if kind == "unit":
+                files = [os.path.join(self.source, f) for f in UNIT_FILES] + [UNIT_BENCH]
+                self.binaries[kind] = verilate(files, "port_core_tb", os.path.join(self.folder, "unit"), self.threads)
+            else:
+                with open(DESIGN) as handle:
+                    design = json.load(handle)
+                remap = lambda path: path.replace(DESIGN_SOURCE, self.source)
+                files = ([os.path.join(ROOT, f) for f in MACRO_MODELS] + [remap(f) for f in design["files"]]
+                         + [remap(f) for f in design["bench"]["files"]])
+                self.binaries[kind] = verilate(files, design["bench"]["top"], os.path.join(self.folder, "bench"),
+                                               self.threads)
+        return self.binaries[kind]
+
+    def passes(self, test):
+        name = test.replace("=", "_")
+        log = os.path.join(self.folder, f"{name}.log")
+        if test == "unit":
+            return run_binary(self.binary("unit"), [], log, "PORT CORE PASS")
+        return run_binary(self.binary("bench"), [f"+{test}", f"+period_ns={PERIOD_NS}"], log, "BENCH PASS")
+
+
+def mutate(source, folder, path, text, replacement):
+    if os.path.exists(folder):
+        shutil.rmtree(folder)
+    copy = os.path.join(folder, "source")
+    shutil.copytree(os.path.join(source, "rtl"), os.path.join(copy, "rtl"))
+    shutil.copytree(os.path.join(source, "tb"), os.path.join(copy, "tb"))
+    target = os.path.join(copy, path)
+    with open(target) as handle:
+        content = handle.read()
+    if content.count(text) != 1:
+        raise RuntimeError(f"{path}: the text to mutate occurs {content.count(text)} times, not once: {text!r}")
+    with open(target, "w") as handle:
+        handle.write(content.replace(text, replacement))
+    return copy
+
+
+def folder_name(name):
+    return "".join(c if c.isalnum() else "_" for c in name).strip("_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--source", default=os.path.join(ROOT, DESIGN_SOURCE),
+                        help="patched sources, as make eco-source leaves them")
+    parser.add_argument("--out", required=True, help="work folder, emptied first")
+    parser.add_argument("--tests", help="run every mutant against these tests (comma-separated, such as "
+                        "test=regport or unit) instead of its own")
+    parser.add_argument("--only", help="mutants whose names contain this text")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    source = os.path.abspath(args.source)
+    out = os.path.abspath(args.out)
+    if not os.path.isdir(os.path.join(source, "rtl")):
+        print(f"no patched sources in {source}: run make eco-source LEVEL=cpr_top first")
+        return 2
+    if os.path.exists(out):
+        shutil.rmtree(out)
+    os.makedirs(out)
+
+    chosen = [m for m in MUTANTS if not args.only or args.only in m[0]]
+    if not chosen:
+        print(f"no mutant matches {args.only}")
+        return 2
+    override = args.tests.split(",") if args.tests else None
+
+    # The tests must pass on the sources as they are, or a kill means nothing
+    wanted = sorted({test for m in chosen for test in (override or m[4])})
+    try:
+        clean = Tests(source, os.path.join(out, "unmutated"), args.threads)
+        failing = [test for test in wanted if not clean.passes(test)]
+    except RuntimeError as problem:
+        print(f"ERROR {problem}")
+        return 2
+    if failing:
+        print(f"ERROR tests fail without a mutant: {', '.join(failing)} (logs in {out}/unmutated)")
+        return 2
+
+    survivors = 0
+    rows = []
+    for name, path, text, replacement, tests in chosen:
+        started = time.time()
+        folder = os.path.join(out, folder_name(name))
+        try:
+            copy = mutate(source, folder, path, text, replacement)
+            runner = Tests(copy, folder, args.threads)
+            killer = next((test for test in (override or tests) if not runner.passes(test)), None)
+        except RuntimeError as problem:
+            print(f"ERROR {name}: {problem}")
+            return 2
+        verdict = "KILLED" if killer else "SURVIVED"
+        survivors += killer is None
+        rows.append((name, ", ".join(override or tests), killer or "-", verdict))
+        print(f"{verdict:<9}{name:<46}by {killer or 'none'} ({time.time() - started:.0f} s)", flush=True)
+
+    with open(os.path.join(out, "mutants.txt"), "w") as handle:
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    print(f"{len(rows) - survivors} of {len(rows)} mutants killed")
+    return 1 if survivors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

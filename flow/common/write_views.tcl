@@ -82,6 +82,47 @@ dict for {port value} $constant_outputs {
   set end [expr {$at + [string length $header]}]
   set lib_text "[string range $lib_text 0 $end-1]      function : \"$value\";\n[string range $lib_text $end end]"
 }
+# The writer leaves the clock-to-output arcs at their nominal delays, though
+# it derates the input checks. For the hand-off, VIEW_OUTPUT_DERATE scales
+# those arcs by the constraints' derate of the corner's use (late for a
+# setup view, early for a hold view), as sign-off times the paths behind
+# the outputs.
+if {[info exists ::env(VIEW_OUTPUT_DERATE)] && $::env(VIEW_OUTPUT_DERATE) ne ""} {
+  set derate $::env(VIEW_OUTPUT_DERATE)
+  set scaled 0
+  set direction ""
+  set clocked 0
+  set in_delay 0
+  set lines {}
+  foreach line [split $lib_text "\n"] {
+    if {[regexp {^\s*pin\(} $line]} {
+      set direction ""
+    }
+    regexp {^\s*direction : (\w+);} $line -> direction
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+      set clocked 0
+    }
+    if {[regexp {^\s*timing_type : (rising_edge|falling_edge);} $line]} {
+      set clocked 1
+    }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+      set in_delay [expr {$direction eq "output" && $clocked}]
+    } elseif {[regexp {^\s*\}} $line]} {
+      set in_delay 0
+    }
+    if {$in_delay && [regexp {^\s*(values\()?"[-0-9.,]+"} $line]} {
+      set numbers {}
+      regexp {"([-0-9.,]+)"} $line -> numbers
+      set derated [join [lmap value [split $numbers ,] { format %.2f [expr {$value * $derate}] }] ,]
+      set line [string map [list "\"$numbers\"" "\"$derated\""] $line]
+      incr scaled
+    }
+    lappend lines $line
+  }
+  set lib_text [join $lines "\n"]
+  utl::info FLW 805 "Clock-to-output arcs scaled by $derate: $scaled table rows."
+}
+
 set lib_channel [open $lib_file w]
 puts -nonewline $lib_channel $lib_text
 close $lib_channel

@@ -34,3 +34,16 @@ cpr_top,setup_slack_ns,0.036146
 cpr_top,synth_cells,17236
 cpr_top,timed_endpoints,14280
 cpr_top,wire_length_um,230568
+cpr_top_eco,bench_latency_cycles,24
+cpr_top_eco,bench_port_transfers_per_update,0.33
+cpr_top_eco,bench_sustained_end_ns,33823.9
+cpr_top_eco,bench_sustained_start_ns,31321.3
+cpr_top_eco,bench_symbols_per_cycle,8
+cpr_top_eco,cell_area_um2,3221
+cpr_top_eco,core_area_um2,67282.6
+cpr_top_eco,die_area_um2,68584.3
+cpr_top_eco,hold_slack_ns,0.010874
+cpr_top_eco,period_ns,0.8888
+cpr_top_eco,setup_slack_ns,0.036519
+cpr_top_eco,synth_cells,17278
+cpr_top_eco,wire_length_um,239195

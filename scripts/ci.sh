@@ -47,6 +47,20 @@ rm -f "$out/function.result"
 ) &
 function_job=$!
 
+# The lock-loss change as its patch gives it, on a copy of the sources
+rm -f "$out/eco_function.result"
+(
+  passed=0
+  failed=0
+  failures=()
+  step eco_source make eco-source LEVEL=cpr_top
+  step eco_reset_check make reset-check LAYOUT=eco
+  step eco_function signoff_step signoff run signoff/cpr_top_eco.toml -j 4 \
+    --only design,bench,mutants,coverage --out "$out/eco_function"
+  echo "$passed $failed ${failures[*]:-}" > "$out/eco_function.result"
+) &
+eco_function_job=$!
+
 step model_studies python3 model/studies.py
 step model_cases python3 model/gen_cases.py --check tests/cases
 step reset_check make reset-check
@@ -68,14 +82,17 @@ step top_early signoff_step signoff run signoff/cpr_top.toml -j 4 \
 step part_function signoff_step signoff run signoff/cpr_part.toml -j 4 \
   --only lock,design,bench,mutants,coverage --out "$out/part_function"
 
-wait "$function_job"
-if ! read -r function_passed function_failed function_failures < "$out/function.result"; then
-  function_passed=0
-  function_failed=1
-  function_failures="function sequence, which left no result"
-fi
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
+wait "$function_job" "$eco_function_job"
+for sequence in function eco_function; do
+  if read -r sequence_passed sequence_failed sequence_failures < "$out/$sequence.result"; then
+    passed=$((passed + sequence_passed))
+    failed=$((failed + sequence_failed))
+    function_failures="${function_failures:-} $sequence_failures"
+  else
+    failed=$((failed + 1))
+    function_failures="${function_failures:-} $sequence sequence, which left no result"
+  fi
+done
 
 echo
 [ "$failed" -gt 0 ] && echo "failed: ${failures[*]:-} ${function_failures:-}"

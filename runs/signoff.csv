@@ -42,8 +42,13 @@ cpr_top_eco,bench_symbols_per_cycle,8
 cpr_top_eco,cell_area_um2,3221
 cpr_top_eco,core_area_um2,67282.6
 cpr_top_eco,die_area_um2,68584.3
+cpr_top_eco,excepted_endpoints,396
+cpr_top_eco,exceptions,12
 cpr_top_eco,hold_slack_ns,0.010874
+cpr_top_eco,max_delays_ns,0.8888
 cpr_top_eco,period_ns,0.8888
+cpr_top_eco,power_mw,114.01
 cpr_top_eco,setup_slack_ns,0.036519
 cpr_top_eco,synth_cells,17278
+cpr_top_eco,timed_endpoints,14272
 cpr_top_eco,wire_length_um,239195

@@ -196,7 +196,7 @@ folder.
      - 0
      - 0 router, 0 deck beyond stock
      - die 453.6 x 151.2 um
-     - *Release build*
+     - *Release builds*
    * - release build from a clean checkout, memories at their estimates
      - ``68a6ac9``
      - cpr_part, cpr_top
@@ -207,7 +207,7 @@ folder.
      - 0
      - 0 router, 0 deck beyond stock
      - die 453.6 x 151.2 um, 125,132 cells in all levels
-     - *Release build*
+     - *Release builds*
    * - two clean builds of both levels, GDS compared
      - ``4ebd202``
      - cpr_part, cpr_top
@@ -297,4 +297,41 @@ folder.
      - 0
      - 0 router, 0 deck beyond stock
      - 125,250 cells in all levels, IR 1.53% / 1.34% at 1.25 times
-     - *Release build*
+     - *Release builds*
+   * - lock-loss ECO, unit bench, mutants and whole-bench runs
+     - ``c8d5924``
+     - cpr_top
+     - function (sign-off design, bench, mutants, coverage on the changed
+       sources)
+     - not timed
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - *Functional ECO: tests of LOCK_LOSSES*
+   * - hand-off views read back, 1.0 views with derated output arcs
+     - ``ebc9c05``
+     - cpr_part, cpr_top
+     - hand-off views
+     - port slacks within the stated tolerance (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Hand-off views read back as the chip reads them*
+   * - release build 1.1 from a clean checkout
+     - ``c85b5a1``
+     - cpr_part, cpr_top (ECO)
+     - 1.0 rebuilt at its bytes, ECO, hand-off views, whole sign-off of
+       both levels at the release bars (partition PASS; top FAIL on the
+       record check alone)
+     - part +24.1, top +36.5 (sign-off); +19.3 (flat)
+     - 0
+     - part +8.3, top +10.9 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 413 cells added, 0 moved, 800 nets rerouted; IR 1.53% / 1.34% at
+       1.25 times
+     - *Release builds*

@@ -1,5 +1,154 @@
-Release build
-=============
+Release builds
+==============
+
+Each release records the SHA-256 of each level's GDS and hand-off manifest
+(``runs/release_1.0.sha256``, ``runs/release_1.1.sha256``), so that a
+rebuild can be compared with it (``sha256sum --check``).
+
+Release 1.1
+-----------
+
+Release 1.1 is ``make signoff`` on a clean clone with an empty build folder:
+the partition from the RTL to GDS with its hand-off views and its whole
+sign-off run, release 1.0 of the top rebuilt and both GDS files held to the
+1.0 bytes (``make release-1.0``), the lock-loss ECO on that top
+(``make eco LEVEL=cpr_top``), the ECO top's hand-off views, its whole
+sign-off run, the hand-off read-back, and the project's own checks on the
+ECO top. The build of commit ``c85b5a1`` took 58 minutes on 15 cores and
+passed 15 steps of 16:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cpr_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+The record check failed only because five figures of the ECO top
+(``power_mw``, ``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
+``max_delays_ns``) were missing from ``runs/signoff.csv``: the record run
+before it was partial and did not write them. Commit ``20939a6`` adds them
+with the values of that build's figures line, and a second clean build of
+that commit was started to show the top's verdict (its outcome is in the
+README's *Status*). The lock check reads the specification's limits beside
+the checkout and is not applicable in a clone outside it.
+
+The 1.0 rebuild inside this build gave the 1.0 bytes at both levels
+(``build/cpr_part/final.gds`` ``484df046b923...`` and
+``build/cpr_top/final.gds`` ``4335a0ecea46...``) on a machine other than
+the one that built release 1.0, and the ECO top's GDS has the bytes
+``02d91d0f0d4c...`` that two earlier ECO runs in two build folders gave.
+The partition's hand-off manifest differs from 1.0's because its timing
+views now carry the corner's derate on the clock-to-output arcs (run record
+*Hand-off views read back as the chip reads them*); its GDS, DEF and netlist are those of 1.0.
+
+ECO figures from the frozen check, against the release's routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells_added
+     - 413 (16 flops, the cones' gates and 80 repair buffers)
+   * - cells_removed
+     - 85 (the old read-data gates of ``core_rdata[15:0]``, listed by name)
+   * - cells_moved, cells_resized
+     - 0, 0 (goal: cells_moved at most 0)
+   * - nets_rerouted
+     - 800
+   * - kept: placement, clock_tree, pins, pin_order, outline, ports
+     - 0 changes beyond the listed exceptions
+
+Before and after, 1.0 against 1.1 (top; the partition is unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``c6d018e``)
+     - 1.1 (``c85b5a1``)
+   * - setup func SS / TT / FF (ps)
+     - +36.1 / +130.8 / +167.9
+     - +36.5 / +131.1 / +167.6
+   * - hold func SS / TT / FF (ps)
+     - +25.1 / +17.6 / +11.1
+     - +24.5 / +17.3 / +10.9
+   * - setup shift SS / TT / FF (ps)
+     - +480.8 / +577.9 / +631.8
+     - +481.2 / +578.4 / +632.2
+   * - hold shift SS / TT / FF (ps)
+     - +25.1 / +17.6 / +11.1
+     - +24.5 / +17.3 / +10.9
+   * - flat func SS setup, inside / outside the partitions (ps)
+     - +19.3 / +28.9
+     - +19.3 / +29.6
+   * - flat func hold SS / FF (ps)
+     - +22.3 / +8.6
+     - +21.8 / +8.6
+   * - flat shift setup SS / FF (ps)
+     - +472.9 / +629.2
+     - +472.9 / +629.2
+   * - skew of clk at SS, flat / sign-off (ps)
+     - 45.9 / 39.5
+     - 47.0 / 41.1
+   * - port registers from the mean at SS, sign-off (ps)
+     - 25.4
+     - 25.1
+   * - SLVT, top / whole design
+     - 11.1% / 13.7%
+     - 11.65% / 13.83%
+   * - cells, top routed / whole design
+     - 23,139 / 142,807
+     - 23,467 / 143,135
+   * - synthesized cells, top
+     - 17,236
+     - 17,278
+   * - power at the virus workload, with the partitions
+     - 113.9 mW
+     - 114.0 mW
+   * - IR at the virus power, sign-off, VDD / VSS
+     - 0.94% / 0.81%
+     - 0.94% / 0.81%
+   * - IR at 1.25 times, top at 0 um, VDD / VSS
+     - 1.31% / 1.13%
+     - 1.31% / 1.13%
+   * - IR at 1.25 times, both levels, VDD / VSS
+     - 1.53% / 1.34%
+     - 1.53% / 1.34%
+   * - DRC beyond the stock rules
+     - 0 (190,862 stock markers)
+     - 0 (191,867 stock markers)
+   * - LVS
+     - clean, 0 of 25,442 nets open
+     - clean, 0 of 25,773 nets open
+   * - scan shift
+     - 36 chains, 17,506 flops
+     - 36 chains, 17,522 flops
+   * - hand-off read-back
+     - no check
+     - PASS on the 1.1 views
+
+No worst figure at sign-off lost more than 0.6 ps. The worst hold of func
+SS is now +24.5 ps on a scan-input path into the port core
+(``u_eq.pair_data[98]`` to ``u_port_core.command_wdata[26]``, SI), whose
+flops stand beside the new cells; the 1.0 report of that path was not
+compared, so its 0.6 ps is not traced to one wire. Flat hold at SS lost
+0.5 ps. The skew grew 1.1 to 1.6 ps, from the 16 new flops on the leaves
+of the register tree; the port registers stay within 25.1 ps of the mean.
+The new path from the pilot test to the new flops met setup at +17.4 ps
+with the repair's default margin, and the stage repairs its new logic to a
+20 ps margin, so it no longer sets any worst figure. The 1.0 column is the
+release 1.0 build below; its whole-design cells are the top's routed cells
+and four partitions, as ``make vt-share`` counts them.
+
+The project's own checks passed in the same build on the ECO top: the scan
+shift through all 36 chains (17,522 flops, with the 16 new flops at the
+ends of chains 32 to 34: 1,008, 1,008 and 1,007 flops), flat timing in
+both modes at SS and FF, ``make ir-drop`` at 1.25 times, the four-state
+reset check on the changed sources, the SLVT share, and the hand-off
+read-back of the top's LEF, Liberty and mode SDCs.
+
+Release 1.0
+-----------
 
 Release 1.0 is ``make signoff`` on a clean clone of commit ``c6d018e``, with
 an empty build folder: both levels from the RTL to GDS, the hand-off views
@@ -25,7 +174,7 @@ and GDS files are byte for byte those of this build at both levels, a
 second pair of clean builds that gave the same GDS.
 
 What changed since the release build of ``68a6ac9``
----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The partitions have a clock distribution of their own, an H-tree of
   matched buffers and wires with delay chains that bring their registers to
@@ -43,7 +192,7 @@ What changed since the release build of ``68a6ac9``
   record *GDS that rebuilds to the same bytes*).
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +246,7 @@ sign-off now solves the 0 um alignment, where the old layout read 1.11%
 are those of that script on the old layout, not of the script as it was.
 
 Timing
-------
+~~~~~~
 
 Worst slack of each mode and corner, in ps, with extracted parasitics and
 propagated clocks. TNS is 0 in every mode and corner. The top is timed on
@@ -154,7 +303,7 @@ partition and its SPEF in each copy:
    shift  FF         629.2      8.6     9.2        29.4     629.2      8.6      3.2      7.4 34.2
 
 Other figures
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +345,11 @@ four-state reset check, and the SLVT share. The hand-off views of both
 levels were written (``build/handoff``).
 
 Unchecked
----------
+~~~~~~~~~
 
 The memories' power is the specification's estimate at full activity, so
 the power and IR figures are estimates for that share. Sign-off's levels
 check does not judge flat timing, which our own script covers. The
 crossing entry for the scan inputs is taken on its reason and printed as
-not verified. The hand-off views of the top are not read back by any check.
+not verified. The hand-off views of the top are not read back by any check
+in release 1.0; release 1.1 adds that check (``make handoff-check``).

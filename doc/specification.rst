@@ -816,3 +816,4 @@ Revision history
        change since the freeze at ``5cbd1d2``. The frozen RTL is kept as it
        is, and the change is applied to a copy of it and built into the
        released top layout as a functional ECO. Nothing changes at the pins.
+       Signed off at the build of commit ``20939a6``.

@@ -27,8 +27,10 @@ The record check failed only because five figures of the ECO top
 ``max_delays_ns``) were missing from ``runs/signoff.csv``: the record run
 before it was partial and did not write them. Commit ``20939a6`` adds them
 with the values of that build's figures line, and a second clean build of
-that commit was started to show the top's verdict (its outcome is in the
-README's *Status*). The lock check reads the specification's limits beside
+that commit (16 steps passed, 0 failed) gave ``SIGNOFF PASS cpr_part``
+(28 passed) and ``SIGNOFF PASS cpr_top_eco`` (30 passed) at the release
+bars, the same GDS and hand-off manifest bytes as ``runs/release_1.1.sha256``
+at both levels, and all own checks passed. Release 1.1 is that build. The lock check reads the specification's limits beside
 the checkout and is not applicable in a clone outside it.
 
 The 1.0 rebuild inside this build gave the 1.0 bytes at both levels

@@ -25,26 +25,10 @@ PLACED = $(BUILD_DIR)/place
 SDC_HELPER_DIR = /opt/signoff
 MODE_SDC_FILES = $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc)
 
-# Routed layout that the hand-off and the checks after routing read: the
-# release's (LAYOUT=release), or the top's functional ECO on it (LAYOUT=eco)
-LAYOUT ?= release
-ECO_DIR = build/cpr_top_eco
-ECO_SCRIPT = flow/cpr_top/eco.tcl
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
-ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
-ECO_FINAL_DIR = $(ECO_DIR)/final
-ECO_FINAL_VIEWS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
-  $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef $(ECO_DIR)/final.gds
-ifeq ($(LAYOUT),eco)
-LAYOUT_DIR = $(ECO_DIR)
-LAYOUT_RESULTS = $(ECO_RESULTS)
-LAYOUT_NAME = $(DESIGN_NAME)_eco
-else
+# Routed layout that the hand-off and the checks after routing read
 LAYOUT_DIR = $(BUILD_DIR)
 LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_NAME = $(DESIGN_NAME)
-endif
 LAYOUT_FINAL_DIR = $(LAYOUT_DIR)/final
 
 # Slow-corner Liberty, main flavor first and macros last, for synthesis and
@@ -155,7 +139,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) $(ECO_SCRIPT),$(wildcard flow/$(LEVEL)/*)) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS),$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -355,7 +339,7 @@ HANDOFF_DIR = build/handoff/$(LAYOUT_NAME)
 handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
 HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl
 
-$(HANDOFF_DIR)/manifest.txt: $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
+$(HANDOFF_DIR)/manifest.txt: $(FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
 	start=$$SECONDS
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/log
 	export VIEW_NAME=$(DESIGN_NAME) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) \
@@ -384,7 +368,7 @@ IMAGE_FROM ?= place
 IMAGE_DEF_place = $(PLACED)/$(DESIGN_NAME).def
 IMAGE_DEF_final = $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 
-image: $(if $(filter final,$(IMAGE_FROM)),$(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_VIEWS),$(FINAL_VIEWS)),$(PLACED)/checks.txt)
+image: $(if $(filter final,$(IMAGE_FROM)),$(FINAL_VIEWS),$(PLACED)/checks.txt)
 	LAYOUT_DEF=$(IMAGE_DEF_$(IMAGE_FROM)) LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(LAYOUT_DIR)/$(DESIGN_NAME)_$(IMAGE_FROM).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
@@ -508,13 +492,13 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py $(KIT_MEMORY_VIEWS)
 macro-views: $(MACRO_VIEWS)
 
 # Four-state reset check of the top, on its RTL with the macro models
-RESET_CHECK_DIR = $(if $(filter eco,$(LAYOUT)),$(ECO_DIR),build)/reset_check
+RESET_CHECK_DIR = build/reset_check
 RESET_CHECK_SEED ?= 1
-RESET_CHECK_DESIGN = designs/cpr_top$(if $(filter eco,$(LAYOUT)),_eco).json
+RESET_CHECK_DESIGN = designs/cpr_top.json
 RESET_CHECK_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(RESET_CHECK_DESIGN)"))["files"])') \
   $(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv tests/reset_check/cpr_reset_check_tb.sv
 
-reset-check: $(if $(filter eco,$(LAYOUT)),$(ECO_SOURCE)/applied)
+reset-check:
 	$(call run-simulation,$(RESET_CHECK_FILES),$(RESET_CHECK_DIR),cpr_reset_check_tb,$(RESET_CHECK_SEED))
 	tail -2 $(RESET_CHECK_DIR)/sim.log
 	grep -qx 'RESET CHECK PASS' $(RESET_CHECK_DIR)/sim.log
@@ -525,7 +509,7 @@ reset-check: $(if $(filter eco,$(LAYOUT)),$(ECO_SOURCE)/applied)
 # the expected lengths come from the stitching listings.
 SCAN_SHIFT_DIR ?= $(LAYOUT_DIR)/scan_shift
 SCAN_SHIFT_NETLIST ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).v
-SCAN_SHIFT_LISTING ?= $(if $(filter eco,$(LAYOUT)),$(ECO_REPORTS),$(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base)/scan_chains.txt
+SCAN_SHIFT_LISTING ?= $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
 ifeq ($(LEVEL),cpr_top)
 SCAN_SHIFT_PART_NETLIST ?= build/cpr_part/final/cpr_part.v
 SCAN_SHIFT_PART_LISTING ?= build/cpr_part/orfs/reports/$(PLATFORM)/cpr_part/base/scan_chains.txt
@@ -618,89 +602,10 @@ ir-drop:
 
 # SLVT share of the routed netlists at each level and over the whole design,
 # against the specification's limit
-VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_DIR),build/cpr_top/final)/cpr_top.v
+VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v build/cpr_top/final/cpr_top.v
 
 vt-share:
 	python3 scripts/vt_share.py --limit-pct 25 $(VT_SHARE_NETLISTS)
-
-# Functional ECO of the routed top. The change request stands in eco/ as
-# patches to the sources, which are applied to a copy, so that rtl/ and tb/
-# still build the released layout. The copy is synthesized as the top is,
-# and the ECO stage patches the changed registers' logic into the routed
-# database of the release.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/cpr_top.v
-
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch
-	done
-	touch $@
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_DIR)/stamps/synth.sha: FORCE $(ECO_SOURCE)/applied $(filter %_SS.lib,$(PART_VIEWS))
-	$(call refresh-stamp,$(subst $(PROJECT_ROOT)/rtl/,$(ECO_SOURCE)/rtl/,$(VERILOG_FILES)) $(SDC_FILE) \
-	  $(SYNTH_TOOL_FILES) $(SYNTH_LIB_FILES), \
-	  "$(DESIGN_NAME) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(SYNTH_HIERARCHICAL) $$($(SYNTH_VERSION))")
-
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/stamps/synth.sha
-	@test "$(LEVEL)" = cpr_top || { echo "The ECO is the top's: make eco LEVEL=cpr_top"; exit 1; }
-	start=$$SECONDS
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	export VERILOG_FILES='$(subst $(PROJECT_ROOT)/rtl/,$(abspath $(ECO_SOURCE))/rtl/,$(VERILOG_FILES))'
-	$(call run-synthesis,$(ECO_SYNTH_DIR))
-	cat $(ECO_SYNTH_DIR)/summary.txt
-	$(call log-time,eco-synth)
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# Cones of the changed registers, as the routed database's patch
-ECO_REGISTERS = $(sort $(wildcard eco/*.registers))
-ECO_PATCH = $(ECO_DIR)/patch.tcl
-ECO_LEFS = $(SYNTH_LEF_FILES)
-
-$(ECO_PATCH): $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) scripts/eco_cones.py
-	cat $(ECO_REGISTERS) > $(ECO_DIR)/registers.txt
-	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt \
-	  --lef $(filter-out %tech_1x_201209.lef,$(ECO_LEFS)) --output $@
-
-# The ECO stage, a flow variant of its own beside the release's: it starts
-# from the release's final database, and its database goes through the
-# flow's final report and GDS merge
-ECO_SCAN_CHAINS = 32 33 34
-
-$(ECO_FINAL_VIEWS) &: $(ECO_PATCH) $(FINAL_VIEWS) $(ECO_SCRIPT)
-	@test "$(LEVEL)" = cpr_top || { echo "The ECO is the top's: make eco LEVEL=cpr_top"; exit 1; }
-	start=$$SECONDS
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/eco $(ECO_FINAL_DIR) $(ECO_DIR)/final.gds
-	mkdir -p $(ECO_RESULTS) $(ECO_FINAL_DIR)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SCAN_CHAINS='$(ECO_SCAN_CHAINS)' \
-	  ECO_SCAN_LISTING=$(abspath $(CHAIN_LISTING)) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco run \
-	  > $(ECO_DIR)/eco.log 2>&1 || { grep -h 'ERROR\|Error' $(ECO_DIR)/eco.log || tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	grep -h 'FLW-090[89]' $(ECO_DIR)/eco.log | tail -3
-	cat $(ECO_REPORTS)/eco_summary.txt
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef
-	python3 scripts/gds_zero_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
-	$(call check-floorplan,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def,$(ECO_REPORTS)/scan_chains.txt,$(ECO_SYNTH_DIR)/summary.txt) > $(ECO_FINAL_DIR)/floorplan.txt \
-	  || { grep '^FAIL' $(ECO_FINAL_DIR)/floorplan.txt; exit 1; }
-	$(call report-clock,$(ECO_RESULTS)/6_final.odb,$(SDC_FILE),$(ECO_FINAL_DIR)/clock_FF.txt,FF,$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef)
-	$(call report-clock,$(ECO_RESULTS)/6_final.odb,$(SDC_FILE),$(ECO_FINAL_DIR)/clock_SS.txt,SS,$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef)
-	$(call log-time,eco)
-
-eco: $(ECO_FINAL_VIEWS)
-
-.PHONY: eco eco-source eco-synth
 
 # Hand-off views read back as chip integration reads them: the LEF against
 # the routed DEF, the mode constraints against the limits, and the timing
@@ -716,37 +621,23 @@ handoff-check:
 	  --def $(HANDOFF_CHECK_DEF) --signoff $(HANDOFF_CHECK_SIGNOFF) \
 	  --limits signoff/$(DESIGN_NAME).limits.toml --platform-dir $(PLATFORM_DIR) --work $(HANDOFF_CHECK_WORK)
 
-# Release 1.0, the layout that the ECO starts from: both levels' GDS rebuilt
-# from the frozen sources and held to the bytes recorded for the release
-.PHONY: release-1.0
-release-1.0:
-	@env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory final LEVEL=cpr_part
-	@env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory final LEVEL=cpr_top
-	grep 'final.gds$$' runs/release_1.0.sha256 | sha256sum --check
+# Earlier releases, each rebuilt from its own commit in build/releases and
+# held to the GDS and hand-off manifest bytes recorded for it
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1:
+	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/release_rebuild.sh $(patsubst release-%,%,$@)
 
-# Picture of the band where the ECO placed its cells: new flops and the
-# cones' gates and buffers highlighted (ECO_IMAGE_AREA in um)
-ECO_IMAGE_AREA ?= 200 100 300 140
+# Unit bench of the port core, which takes the lock-loss count to
+# saturation, and the hand-written mutants of that count
+PORT_CORE_DIR ?= build/port_core
+PORT_CORE_FILES = rtl/common/cpr_sync2.sv rtl/common/cpr_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+  rtl/top/cpr_port_core.sv tests/port_core/port_core_tb.sv
 
-.PHONY: eco-image
-eco-image: $(ECO_FINAL_VIEWS)
-	LAYOUT_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(ECO_DIR)/$(DESIGN_NAME)_eco_cells.png \
-	  IMAGE_AREA='$(ECO_IMAGE_AREA)' QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/save_eco_image.tcl \
-	  > $(ECO_DIR)/image.log 2>&1 || { tail -5 $(ECO_DIR)/image.log; exit 1; }
-	test -s $(ECO_DIR)/$(DESIGN_NAME)_eco_cells.png
+.PHONY: port-core port-core-mutants
+port-core:
+	$(call run-simulation,$(PORT_CORE_FILES),$(PORT_CORE_DIR)/unit,port_core_tb,1)
+	tail -2 $(PORT_CORE_DIR)/unit/sim.log
+	grep -qx 'PORT CORE PASS' $(PORT_CORE_DIR)/unit/sim.log
 
-# Unit bench of the port core and mutants of the new logic, on the ECO's
-# copy of the sources
-ECO_UNIT_DIR ?= $(ECO_DIR)/unit
-ECO_MUTANTS_DIR ?= $(ECO_DIR)/mutants
-ECO_UNIT_FILES = $(addprefix $(ECO_SOURCE)/,rtl/common/cpr_sync2.sv rtl/common/cpr_clock_gate.sv \
-  tb/cells/ICGx1_ASAP7_75t_L.sv rtl/top/cpr_port_core.sv) tests/eco/port_core_tb.sv
-
-.PHONY: eco-unit eco-mutants
-eco-unit: $(ECO_SOURCE)/applied
-	$(call run-simulation,$(ECO_UNIT_FILES),$(ECO_UNIT_DIR),port_core_tb,1)
-	tail -2 $(ECO_UNIT_DIR)/sim.log
-	grep -qx 'PORT CORE PASS' $(ECO_UNIT_DIR)/sim.log
-
-eco-mutants: $(ECO_SOURCE)/applied
-	python3 tests/eco/mutants.py --source $(ECO_SOURCE) --out $(ECO_MUTANTS_DIR) --threads $(NUM_CORES)
+port-core-mutants:
+	python3 tests/port_core/mutants.py --out $(PORT_CORE_DIR)/mutants --threads $(NUM_CORES)

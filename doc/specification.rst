@@ -817,3 +817,9 @@ Revision history
        is, and the change is applied to a copy of it and built into the
        released top layout as a functional ECO. Nothing changes at the pins.
        Signed off at the build of commit ``20939a6``.
+   * - 1.2
+     - The loss-of-lock change of release 1.1 joins the RTL and the bench,
+       so that both levels build from one set of sources. Both levels are
+       implemented again from them, with spare cells (see Spare cells), and
+       the top reads the partition's hand-off views. Nothing changes at the
+       pins or in the function.

@@ -47,19 +47,18 @@ rm -f "$out/function.result"
 ) &
 function_job=$!
 
-# The lock-loss change as its patch gives it, on a copy of the sources
-rm -f "$out/eco_function.result"
+# The port core's unit bench, which takes the lock-loss count to
+# saturation, and the mutants of that count
+rm -f "$out/port_core.result"
 (
   passed=0
   failed=0
   failures=()
-  step eco_source make eco-source LEVEL=cpr_top
-  step eco_reset_check make reset-check LAYOUT=eco
-  step eco_function signoff_step signoff run signoff/cpr_top_eco.toml -j 4 \
-    --only design,bench,mutants,coverage --out "$out/eco_function"
-  echo "$passed $failed ${failures[*]:-}" > "$out/eco_function.result"
+  step port_core make port-core
+  step port_core_mutants make port-core-mutants NUM_CORES=4
+  echo "$passed $failed ${failures[*]:-}" > "$out/port_core.result"
 ) &
-eco_function_job=$!
+port_core_job=$!
 
 step model_studies python3 model/studies.py
 step model_cases python3 model/gen_cases.py --check tests/cases
@@ -82,8 +81,8 @@ step top_early signoff_step signoff run signoff/cpr_top.toml -j 4 \
 step part_function signoff_step signoff run signoff/cpr_part.toml -j 4 \
   --only lock,design,bench,mutants,coverage --out "$out/part_function"
 
-wait "$function_job" "$eco_function_job"
-for sequence in function eco_function; do
+wait "$function_job" "$port_core_job"
+for sequence in function port_core; do
   if read -r sequence_passed sequence_failed sequence_failures < "$out/$sequence.result"; then
     passed=$((passed + sequence_passed))
     failed=$((failed + sequence_failed))

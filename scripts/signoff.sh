@@ -38,26 +38,23 @@ step macro_views make macro-views
 step part_final make final LEVEL=cpr_part
 step part_handoff make handoff LEVEL=cpr_part
 step part_signoff verdict signoff run signoff/cpr_part.toml -j 6 --release
+step part_handoff_check make handoff-check LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
-# Release 1.0 of the top, rebuilt on the routed partition's views, and both
-# levels' GDS held to the bytes of that release
-step top_release_1_0 make release-1.0
+# Top on the partition's views
+step top_final make final LEVEL=cpr_top
+step top_handoff make handoff LEVEL=cpr_top
+step top_signoff verdict signoff run signoff/cpr_top.toml -j 6 --release
+step top_handoff_check make handoff-check LEVEL=cpr_top
+step top_scan_shift make scan-shift LEVEL=cpr_top
+step top_flat_timing make flat-timing LEVEL=cpr_top
+step top_ir_drop make ir-drop LEVEL=cpr_top
 
-# Release 1.1: the lock-loss ECO on the release 1.0 top, its views and its
-# whole sign-off run
-step top_eco make eco LEVEL=cpr_top
-step top_handoff make handoff LEVEL=cpr_top LAYOUT=eco
-step top_signoff verdict signoff run signoff/cpr_top_eco.toml -j 6 --release
-step top_handoff_check make handoff-check LEVEL=cpr_top LAYOUT=eco
-step top_scan_shift make scan-shift LEVEL=cpr_top LAYOUT=eco
-step top_flat_timing make flat-timing LEVEL=cpr_top LAYOUT=eco
-step top_ir_drop make ir-drop LEVEL=cpr_top LAYOUT=eco
-
-# Whole design, with the ECO's sources and netlist
-step reset_check make reset-check LAYOUT=eco
-step vt_share make vt-share LAYOUT=eco
+# Whole design
+step reset_check make reset-check
+step vt_share make vt-share
+step port_core make port-core
 
 echo
 [ "$failed" -gt 0 ] && echo "failed: ${failures[*]}"

@@ -21,6 +21,7 @@ module cpr_pilot_estimator (
   output logic             window_frame,
   output logic             window_update,
   output logic             locked,
+  output logic             lock_lost,
   output logic             anchored,
   output logic [7:0]       ptr,
   output logic [3:0]       mst_update,
@@ -97,6 +98,7 @@ module cpr_pilot_estimator (
     .gen            (gen),
     .counted        (counted),
     .locked         (locked),
+    .lock_lost      (lock_lost),
     .anchored       (anchored),
     .anchored_after (anchored_after)
   );

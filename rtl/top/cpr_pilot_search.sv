@@ -21,6 +21,7 @@ module cpr_pilot_search (
   output logic [2:0] gen,
   output logic       counted,
   output logic       locked,
+  output logic       lock_lost,
   output logic       anchored,
   output logic       anchored_after
 );
@@ -30,7 +31,6 @@ module cpr_pilot_search (
   logic       result_current;
   logic       result_miss;
   logic       lock_gained;
-  logic       lock_lost;
   logic       step_extra;
   logic       new_generation;
 

@@ -32,6 +32,7 @@ module cpr_port_core (
   output logic        reload_enable,
   output logic [5:0]  plan_select,
   input  logic        locked,
+  input  logic        lock_lost,
   input  logic        anchored,
   input  logic [7:0]  ptr,
   input  logic [15:0] mismatch_count,
@@ -64,6 +65,7 @@ module cpr_port_core (
   logic        control_clk;
   logic [31:0] register_value;
   logic [15:0] update_count;
+  logic [15:0] lock_losses;
 
   cpr_sync2 u_request_sync (
     .clk      (clk),
@@ -157,6 +159,7 @@ module cpr_port_core (
       10'h202: register_value = {16'd0, mismatch_count};
       10'h203: register_value = {24'd0, master};
       10'h204: register_value = {16'd0, update_count};
+      10'h205: register_value = {16'd0, lock_losses};
       default: register_value = 32'd0;
     endcase
   end
@@ -202,6 +205,14 @@ module cpr_port_core (
       update_count <= 16'd0;
     else if (window_update)
       update_count <= update_count + 16'd1;
+  end
+
+  // LOCK_LOSSES, saturating
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lock_losses <= 16'd0;
+    else if (lock_lost && (lock_losses != 16'hffff))
+      lock_losses <= lock_losses + 16'd1;
   end
 
 endmodule

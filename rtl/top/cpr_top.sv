@@ -63,6 +63,7 @@ module cpr_top (
   logic [20:0]  neighbor_im;
   logic [15:0]  mismatch_count;
   logic         locked;
+  logic         lock_lost;
   logic         anchored;
   logic [7:0]   ptr;
 
@@ -270,6 +271,7 @@ module cpr_top (
     .window_frame  (window_frame),
     .window_update (window_update),
     .locked        (locked),
+    .lock_lost     (lock_lost),
     .anchored      (anchored),
     .ptr           (ptr),
     .mst_update    (mst_update),
@@ -353,6 +355,7 @@ module cpr_top (
     .reload_enable  (reload_enable),
     .plan_select    (plan_select),
     .locked         (locked),
+    .lock_lost      (lock_lost),
     .anchored       (anchored),
     .ptr            (ptr),
     .mismatch_count (mismatch_count),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-written mutants of the LOCK_LOSSES change, each run against the tests that should catch it."""
+"""Hand-written mutants of the LOCK_LOSSES count, each run against the tests that should catch it."""
 
 import argparse
 import json
@@ -10,13 +10,12 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-DESIGN = os.path.join(ROOT, "designs", "cpr_top_eco.json")
-DESIGN_SOURCE = "build/cpr_top_eco/source"
+DESIGN = os.path.join(ROOT, "designs", "cpr_top.json")
 MACRO_MODELS = ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_256x32.sv",
                 "rtl/models/fakeregfile_32x46.sv", "rtl/models/fakeregfile_64x64.sv"]
 UNIT_FILES = ["rtl/common/cpr_sync2.sv", "rtl/common/cpr_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv",
               "rtl/top/cpr_port_core.sv"]
-UNIT_BENCH = os.path.join(ROOT, "tests", "eco", "port_core_tb.sv")
+UNIT_BENCH = os.path.join(ROOT, "tests", "port_core", "port_core_tb.sv")
 PERIOD_NS = "0.8888"
 RUN_TIMEOUT_S = 120
 
@@ -122,7 +121,7 @@ class Tests:
             else:
                 with open(DESIGN) as handle:
                     design = json.load(handle)
-                remap = lambda path: path.replace(DESIGN_SOURCE, self.source)
+                remap = lambda path: os.path.join(self.source, path)
                 files = ([os.path.join(ROOT, f) for f in MACRO_MODELS] + [remap(f) for f in design["files"]]
                          + [remap(f) for f in design["bench"]["files"]])
                 self.binaries[kind] = verilate(files, design["bench"]["top"], os.path.join(self.folder, "bench"),
@@ -159,8 +158,7 @@ def folder_name(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", default=os.path.join(ROOT, DESIGN_SOURCE),
-                        help="patched sources, as make eco-source leaves them")
+    parser.add_argument("--source", default=ROOT, help="folder that holds rtl/ and tb/")
     parser.add_argument("--out", required=True, help="work folder, emptied first")
     parser.add_argument("--tests", help="run every mutant against these tests (comma-separated, such as "
                         "test=regport or unit) instead of its own")
@@ -171,7 +169,7 @@ def main():
     source = os.path.abspath(args.source)
     out = os.path.abspath(args.out)
     if not os.path.isdir(os.path.join(source, "rtl")):
-        print(f"no patched sources in {source}: run make eco-source LEVEL=cpr_top first")
+        print(f"no sources in {source}")
         return 2
     if os.path.exists(out):
         shutil.rmtree(out)

@@ -25,10 +25,20 @@ PLACED = $(BUILD_DIR)/place
 SDC_HELPER_DIR = /opt/signoff
 MODE_SDC_FILES = $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc)
 
-# Routed layout that the hand-off and the checks after routing read
+# Routed layout that the hand-off and the checks after routing read: the
+# release's (LAYOUT=release), or the metal-only trial on it (LAYOUT=trial)
+LAYOUT ?= release
+TRIAL_DIR = build/$(DESIGN_NAME)_trial
+TRIAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/trial
+ifeq ($(LAYOUT),trial)
+LAYOUT_DIR = $(TRIAL_DIR)
+LAYOUT_RESULTS = $(TRIAL_RESULTS)
+LAYOUT_NAME = $(DESIGN_NAME)_trial
+else
 LAYOUT_DIR = $(BUILD_DIR)
 LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_NAME = $(DESIGN_NAME)
+endif
 LAYOUT_FINAL_DIR = $(LAYOUT_DIR)/final
 
 # Slow-corner Liberty, main flavor first and macros last, for synthesis and
@@ -75,7 +85,9 @@ endef
 # Partition abstract for the top (PART_ABSTRACT_DIR in its config). The views
 # come from the routed partition and its extracted SPEF once it has been
 # finished, and from its placement until then (PART_SOURCE=place or final
-# chooses).
+# chooses). They are written as the partition's hand-off views are, with the
+# corner's derate on the clock-to-output arcs, so that the top's flow and
+# sign-off time the partition's outputs as the chip will.
 ifeq ($(LEVEL),cpr_top)
 PART_NAME = cpr_part
 PART_BUILD_DIR = build/$(PART_NAME)
@@ -105,7 +117,7 @@ $(PART_SPEF_final):
 	exit 1
 
 $(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
-	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $$($(PNR_VERSION))")
+	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $(HANDOFF_OUTPUT_DERATE_SS) $(HANDOFF_OUTPUT_DERATE_FF) $$($(PNR_VERSION))")
 
 $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	start=$$SECONDS
@@ -113,8 +125,8 @@ $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	export VIEW_NAME=$(PART_NAME) VIEW_DIR=$(PART_ABSTRACT_DIR) VIEW_DB=$(abspath $(PART_DB)) \
 	  VIEW_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_SPEF=$(if $(PART_SPEF),$(abspath $(PART_SPEF)))
-	$(call write-view,SS,$(PART_LIBS_SS),$(PART_ABSTRACT_DIR))
-	$(call write-view,FF,$(PART_LIBS_FF),$(PART_ABSTRACT_DIR))
+	$(call write-view,SS,$(PART_LIBS_SS),$(PART_ABSTRACT_DIR),$(HANDOFF_OUTPUT_DERATE_SS))
+	$(call write-view,FF,$(PART_LIBS_FF),$(PART_ABSTRACT_DIR),$(HANDOFF_OUTPUT_DERATE_FF))
 	$(call write-view,TT,$(PART_LIBS_TT),$(PART_ABSTRACT_DIR))
 	$(call log-time,partition-abstract)
 
@@ -139,7 +151,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS),$(wildcard flow/$(LEVEL)/*)) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/trial.mk,$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -161,7 +173,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Global placement, then timing, the placed views and the checks that stop
 # the flow
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(MODE_SDC_FILES) flow/common/place_views.tcl flow/common/place_mode.tcl \
-  flow/common/scan_chains.tcl
+  flow/common/global_place_finish.tcl flow/common/spare_cells.tcl flow/common/scan_chains.tcl
 
 $(STAMPS)/place.sha: FORCE $(RESULTS)/2_floorplan.odb
 	$(call refresh-stamp,$(PLACE_INPUTS),"$$($(PNR_VERSION))")
@@ -301,6 +313,14 @@ $(ROUTE_DIR)/violations.txt: $(ROUTE_DIR)/grt_timing.txt
 
 route: $(ROUTE_DIR)/violations.txt
 
+# Spare cells of a routed DEF $(1), listed in $(2) with their masters and
+# places, and the largest distance from a free site to the nearest group held
+# to the level's reach
+define list-spares
+	python3 scripts/spare_cells.py --def $(1) --lef $(SYNTH_LEF_FILES) --reach $(SPARE_REACH_UM) --list $(2) \
+	  | tee $(2:.txt=_spread.txt)
+endef
+
 # Final database, GDS and the views that sign-off and the top read: DEF,
 # netlist, SPEF, and the clock tree on extracted wires. The floorplan and
 # scan targets are held to the routed DEF too, which shows that repair kept
@@ -321,6 +341,7 @@ $(FINAL_VIEWS) &: $(ROUTE_DIR)/violations.txt
 	python3 scripts/gds_zero_dates.py $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	$(call check-floorplan,$(FINAL_DIR)/$(DESIGN_NAME).def) > $(FINAL_DIR)/floorplan.txt \
 	  || { grep '^FAIL' $(FINAL_DIR)/floorplan.txt; exit 1; }
+	$(call list-spares,$(FINAL_DIR)/$(DESIGN_NAME).def,$(FINAL_DIR)/spare_cells.txt)
 	$(call report-clock,$(RESULTS)/6_final.odb,$(SDC_FILE),$(FINAL_DIR)/clock_FF.txt,FF,$(FINAL_DIR)/$(DESIGN_NAME).spef)
 	$(call report-clock,$(RESULTS)/6_final.odb,$(SDC_FILE),$(FINAL_DIR)/clock_SS.txt,SS,$(FINAL_DIR)/$(DESIGN_NAME).spef)
 	$(call log-time,final)
@@ -337,9 +358,9 @@ HANDOFF_OUTPUT_DERATE_SS = 1.05
 HANDOFF_OUTPUT_DERATE_FF = 0.95
 HANDOFF_DIR = build/handoff/$(LAYOUT_NAME)
 handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
-HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl
+HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl scripts/spare_cells.py
 
-$(HANDOFF_DIR)/manifest.txt: $(FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
+$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
 	start=$$SECONDS
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/log
 	export VIEW_NAME=$(DESIGN_NAME) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) \
@@ -354,6 +375,8 @@ $(HANDOFF_DIR)/manifest.txt: $(FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MOD
 	    $(PNR_SCRIPT) flow/common/write_mode_sdc.tcl > $(HANDOFF_DIR)/log/$$mode.log 2>&1 \
 	    || { grep -h 'ERROR\|Error' $(HANDOFF_DIR)/log/$$mode.log || tail -5 $(HANDOFF_DIR)/log/$$mode.log; exit 1; }
 	done
+	$(call list-spares,$(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def,$(HANDOFF_DIR)/spare_cells.txt)
+	rm $(HANDOFF_DIR)/spare_cells_spread.txt
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(addprefix $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME),.v .spef .def) $(HANDOFF_DIR)/
 	(cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^log$$\|^manifest')) > $@.next
@@ -368,7 +391,7 @@ IMAGE_FROM ?= place
 IMAGE_DEF_place = $(PLACED)/$(DESIGN_NAME).def
 IMAGE_DEF_final = $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 
-image: $(if $(filter final,$(IMAGE_FROM)),$(FINAL_VIEWS),$(PLACED)/checks.txt)
+image: $(if $(filter final,$(IMAGE_FROM)),$(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)),$(PLACED)/checks.txt)
 	LAYOUT_DEF=$(IMAGE_DEF_$(IMAGE_FROM)) LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(LAYOUT_DIR)/$(DESIGN_NAME)_$(IMAGE_FROM).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
@@ -606,6 +629,42 @@ VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v build/cpr_top/final/cpr_top
 
 vt-share:
 	python3 scripts/vt_share.py --limit-pct 25 $(VT_SHARE_NETLISTS)
+
+# Metal-only trial on the routed level: spare cells wired into named nets by
+# metal alone (METAL_ECO_INVERTER_PAIRS in flow/LEVEL/trial.mk), as a flow
+# variant of its own beside the release's. It starts from the release's final
+# database, and its database goes through the flow's final report and GDS
+# merge. It is a scratch change and is never released.
+-include flow/$(LEVEL)/trial.mk
+TRIAL_SCRIPT = flow/common/metal_eco.tcl
+TRIAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/trial
+TRIAL_FINAL_DIR = $(TRIAL_DIR)/final
+TRIAL_FINAL_VIEWS = $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).def $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v \
+  $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).spef $(TRIAL_DIR)/final.gds
+
+$(TRIAL_FINAL_VIEWS) &: $(FINAL_VIEWS) $(TRIAL_SCRIPT) $(wildcard flow/$(LEVEL)/trial.mk)
+	@test -n "$(METAL_ECO_INVERTER_PAIRS)" || { echo "No metal-only edit for $(LEVEL): flow/$(LEVEL)/trial.mk"; exit 1; }
+	start=$$SECONDS
+	rm -rf $(TRIAL_RESULTS) $(TRIAL_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/trial $(TRIAL_DIR)
+	mkdir -p $(TRIAL_RESULTS) $(TRIAL_FINAL_DIR)
+	cp $(RESULTS)/6_final.odb $(TRIAL_RESULTS)/6_0_release.odb
+	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_0_release.sdc
+	cp $(RESULTS)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=trial METAL_ECO_INVERTER_PAIRS='$(METAL_ECO_INVERTER_PAIRS)' \
+	  RUN_SCRIPT=$(abspath $(TRIAL_SCRIPT)) RUN_LOG_NAME_STEM=6_0_metal_eco run \
+	  > $(TRIAL_DIR)/metal_eco.log 2>&1 || { grep -h 'ERROR\|Error' $(TRIAL_DIR)/metal_eco.log || tail -20 $(TRIAL_DIR)/metal_eco.log; exit 1; }
+	grep -h 'FLW-0938' $(TRIAL_DIR)/metal_eco.log
+	cat $(TRIAL_REPORTS)/metal_eco_summary.txt
+	$(ORFS) FLOW_VARIANT=trial do-6_final.sdc do-6_report do-gds
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(TRIAL_RESULTS)/6_final.spef $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).spef
+	python3 scripts/gds_zero_dates.py $(TRIAL_RESULTS)/6_final.gds $(TRIAL_DIR)/final.gds
+	$(call log-time,trial)
+
+.PHONY: trial
+trial: $(TRIAL_FINAL_VIEWS)
 
 # Hand-off views read back as chip integration reads them: the LEF against
 # the routed DEF, the mode constraints against the limits, and the timing

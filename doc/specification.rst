@@ -762,28 +762,95 @@ paths out of it the reverse. The top's hold repair keeps 10 ps in hand, so
 10 ps is the most that a partition may move before a path across its edge
 can miss hold. The matched legs take up to 4 ps of it, the step of the
 delay chains up to 5 ps, and the difference between two builds about 4 ps.
-The partition's views place its registers 8 ps (SS) and 4 ps (FF) later
-than flat timing does, so the chains aim 4 ps early at both corners.
+The chains' search reads the partitions against the top on the placement
+estimate, which is a few picoseconds early against flat timing of the routed
+top. The aim of the search is that difference, taken from the previous
+build: in the first build with spare cells the estimate read -8.4 ps (SS)
+and -5.4 ps (FF), and flat timing -3.3 and -0.7 ps, so the chains aim
+5.1 ps early at SS and 4.7 ps at FF. The build with that aim chose the same
+chains, and flat timing put the four partitions at -4.6 to -2.1 ps (SS) and
+-1.3 to +0.1 ps (FF) from the top's mean.
 
-Release 1.1 layout
-------------------
+Spare cells
+-----------
 
-Release 1.1 builds the loss count into the routed top of release 1.0 as a
-functional ECO, so the partitions and every cell of the release stay where
-they are. The change adds the 16 flops of ``LOCK_LOSSES`` and changes the D
-logic of the 16 low bits of the port's read data. The ECO takes the fan-in
-cones of these 32 registers from a synthesis of the changed RTL and places
-their gates beside the pins that they connect, between the pilot test and
-the port core in the band. The loss term is formed again from the pilot
-test's totals, next to them, rather than taken from the search's own gates,
-whose names synthesis does not keep. The old read-data gates of those 16
-bits drive nothing after the change and are removed.
+Both levels carry groups of spare cells, so that a late logic fix needs new
+metal masks only. A group is made for the fixes that this design is most
+likely to need:
 
-The new flops are scan flops like every other flop of the top. Each hangs
-on the nearest leaf of the ``clk`` register tree, four at most on one leaf,
-and they join the ends of chains 32 to 34 ahead of the scan outputs, so that
-the three chains hold 1,008, 1,008 and 1,007 flops. The partitions' chains
-and chain 35 are unchanged.
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in a group
+     - Typical use
+   * - 2 NAND2x1, 2 NOR2x1
+     - an enable or a qualifier on a register, a flag from two terms
+   * - 1 AOI22x1, 1 OAI22x1
+     - one more source on a read-data bit or a select (a two-way mux)
+   * - 1 XOR2x1
+     - a compare bit, or a polarity that software must choose
+   * - 2 INVx2
+     - a polarity, or an inverter pair to delay or to split a load
+   * - 1 BUFx2
+     - a repeater on a longer fix
+   * - 2 SDFHx1 (the design's scan flop)
+     - one more register bit, or a pipeline stage on a late signal
+   * - 1 TIELOx1, 1 TIEHIx1
+     - the group's own constants
+
+A fix rarely needs more than a few gates of one group, and a wider change
+takes cells from the next group. The drives carry about 50 um of wire at
+the functional period. On the routed top a wire loads about 0.15 fF a
+micron (its extracted capacitance over its routed length), so 50 um and a
+few pins come to about 10 fF. At SS, with 11.5 fF and an input slew of
+10 ps, the kit's tables give 35 ps for INVx2, 66 ps for AOI22x1, 69 ps for
+NAND2x1 and 74 ps for XOR2x1, under a tenth of the period.
+
+The gates' inputs are tied to the group's tie cells, NAND2 and AOI22 high
+and the rest low, so that both tie cells carry loads and no input floats.
+The gates and tie cells are marked do-not-touch, so that repair neither
+sizes nor removes them. The flops stay free of that mark, because the tree
+builder must take them as sinks. They sit on the ``clk`` tree and in the
+scan chains, with D tied low. That costs 30 sinks in the partition (0.8% of
+its 3,635 clock sinks) and 62 in the top, a little clock power, and a scan
+cycle or two on each chain. The other choice, a flop with its clock pin
+tied and off the chains, costs nothing until it is used, but then the fix
+must join a clock leaf by metal, which changes that leaf's load and skew
+late, and the clock tree of the frozen layout changes too. A spare flop on
+the tree is used by rewiring D and Q alone, and it was tested by the scan
+shift all along.
+
+The groups are placed after global placement, on a regular grid in each
+region of standard cells, with the fewest points that put every site within
+a given reach of a point, less 1 um for legalization. A point that falls on
+a macro moves to the nearest free site. The reach is 20 um in the partition
+and 30 um in the top, whose regions are the band above the partitions, the
+south strip, the three channels and the two ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regions and grid
+     - Groups
+     - Cells
+   * - ``cpr_part``
+     - core, 3 rows of 5
+     - 15
+     - 210
+   * - ``cpr_top``
+     - band 1 x 13, strip 1 x 8, each channel and end 2 x 1
+     - 31
+     - 434
+
+Cells and groups are named by group and kind, for example
+``spare_07_nand21`` (the second NAND2 of group 7), ``spare_07_flop0``,
+``spare_07_tielow``, with the tie nets ``spare_07_low`` and
+``spare_07_high``. Each level's hand-off folder lists every spare cell with
+its master and place (``spare_cells.txt``, in the manifest).
+
+The spares take 1.82 um2 a group, 27 um2 in the partition, where they raise
+the starting utilization from 51.9% to 52.2% of the core before the taps.
 
 Register port
 -------------

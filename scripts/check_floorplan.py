@@ -230,10 +230,14 @@ def check_scan(target, components, listed, synthesized, judge):
         problems.append("not allowed plain: " + ", ".join(stray[:8]))
     if len(plain) != target.get("plain_flop_count", 0):
         problems.append(f"{len(plain)} plain, target {target.get('plain_flop_count', 0)}")
-    if len(flops) != synthesized:
-        problems.append(f"{len(flops)} flops placed")
+    # Spare flops are scan flops of their own, outside the synthesized count
+    spares = [c for c in flops if c[0].startswith("spare_")]
+    if any(not c[1].startswith("SDF") for c in spares):
+        problems.append("a spare flop is not a scan flop")
+    if len(flops) - len(spares) != synthesized:
+        problems.append(f"{len(flops) - len(spares)} logic flops placed")
     judge("scan flops", not problems,
-          f"{scan} scan flops, {len(plain)} plain, {synthesized} flops synthesized"
+          f"{scan} scan flops ({len(spares)} spare), {len(plain)} plain, {synthesized} flops synthesized"
           + ("; " + "; ".join(problems) if problems else ""))
 
 

@@ -31,6 +31,16 @@ verdict() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
+# The top reads the partition's hand-off views, which its flow writes again
+# from the same database and settings
+same_views() {
+  local view
+  for view in cpr_part.lef cpr_part_SS.lib cpr_part_FF.lib cpr_part_TT.lib; do
+    cmp build/cpr_part/abstract/$view build/handoff/cpr_part/$view || return 1
+    echo "same $view"
+  done
+}
+
 # Memory views for sign-off's power
 step macro_views make macro-views
 
@@ -42,8 +52,9 @@ step part_handoff_check make handoff-check LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
-# Top on the partition's views
+# Top on the partition's hand-off views
 step top_final make final LEVEL=cpr_top
+step top_partition_views same_views
 step top_handoff make handoff LEVEL=cpr_top
 step top_signoff verdict signoff run signoff/cpr_top.toml -j 6 --release
 step top_handoff_check make handoff-check LEVEL=cpr_top

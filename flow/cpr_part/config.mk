@@ -63,9 +63,24 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells, placed after global placement on a grid that puts every
+# free site within 20 um of a group (the Spare cells section of the
+# specification gives the make-up). One allowance of 1 um covers the
+# legalization of the group's cells.
+export SPARE_REACH_UM = 20
+export SPARE_ALLOWANCE_UM = 1
+export SPARE_HALO_UM = 2
+export SPARE_CLOCK_PORT = clk
+export SPARE_GROUP_CELLS = nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 \
+                           inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 \
+                           aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1 \
+                           xor2 XOR2x1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 2
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+
 # Scan: eight chains of near-equal length, stitched by location once the
 # cells have their first places
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_finish.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 

@@ -66,12 +66,28 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(CONFIG_DIR)/place_repair.tcl
 
+# Spare cells, placed after global placement on a grid that puts every
+# free site within 30 um of a group (the Spare cells section of the
+# specification gives the make-up). One allowance of 1 um covers the
+# legalization of the group's cells.
+export SPARE_REACH_UM = 30
+export SPARE_ALLOWANCE_UM = 1
+export SPARE_HALO_UM = 1.08
+export SPARE_CLOCK_PORT = clk
+export SPARE_GROUP_CELLS = nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 \
+                           inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 \
+                           aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1 \
+                           xor2 XOR2x1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 2
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_ROW_BLOCK = cpr_part
+
 # Scan: three chains of the top's clk flops and one of its rp_clk flops,
 # stitched by location once the cells have their first places. The chains
 # of a clock share the core in columns, and each column is walked in 14
 # strips of about 10 um, because the top's flops spread across the whole
 # width. No chain may end on the first stage of a port synchronizer.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_finish.tcl
 export SCAN_CHAIN_PORTS = 32 33 34 35
 export SCAN_CHAIN_CLOCKS = clk clk clk rp_clk
 export SCAN_CHAIN_COLUMNS = 14
@@ -94,11 +110,13 @@ export CTS_HUNG_MACROS = fakeram7_*
 export CTS_STRUCTURE_TCL = $(CONFIG_DIR)/partition_clock.tcl
 export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock_delay.tcl
 # Partitions' registers against the top's mean at SS and FF, in ps, as the
-# placement estimate after the tree and the partition's views see them. On
-# the routed top the H-tree comes out 13 ps (SS) and 8 ps (FF) later than
-# that, and flat timing puts the partitions' registers 8.4 and 4.2 ps ahead
-# of the views' clock tree midpoint, so the aim is 4 ps early at both.
-export CTS_PARTITION_AIM_PS = -4.2 -4.1
+# placement estimate after the tree and the partition's views see them. The
+# aim is taken from the first routed build with spare cells: its estimate
+# read -8.4 ps (SS) and -5.4 ps (FF), and flat timing of the routed top,
+# with each partition's SPEF, then put the partitions' registers at -3.3 and
+# -0.7 ps from the top's mean. The estimate thus reads 5.1 and 4.7 ps early,
+# and the aim is set that far below zero, so that flat timing lands at zero.
+export CTS_PARTITION_AIM_PS = -5.1 -4.7
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_WIRE_LAYER = M5
 

@@ -673,12 +673,16 @@ HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_DEF ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)
 HANDOFF_CHECK_WORK ?= build/handoff_check/$(notdir $(HANDOFF_CHECK_VIEWS))
+# The partition's port budgets stand in its sign-off configuration
+HANDOFF_CHECK_OPTIONS_cpr_top = --limits signoff/cpr_top.limits.toml
+HANDOFF_CHECK_OPTIONS_cpr_part = --limits signoff/cpr_part.limits.toml signoff/cpr_part.toml --clocks clk \
+  --port-groups 'in_*' 'mst_*' 'cf_*' 'nbw_*' 'nbe_*' 'out_*'
 
 .PHONY: handoff-check
 handoff-check:
 	python3 scripts/check_handoff.py --design $(DESIGN_NAME) --handoff $(HANDOFF_CHECK_VIEWS) \
-	  --def $(HANDOFF_CHECK_DEF) --signoff $(HANDOFF_CHECK_SIGNOFF) \
-	  --limits signoff/$(DESIGN_NAME).limits.toml --platform-dir $(PLATFORM_DIR) --work $(HANDOFF_CHECK_WORK)
+	  --def $(HANDOFF_CHECK_DEF) --signoff $(HANDOFF_CHECK_SIGNOFF) $(HANDOFF_CHECK_OPTIONS_$(DESIGN_NAME)) \
+	  --platform-dir $(PLATFORM_DIR) --work $(HANDOFF_CHECK_WORK)
 
 # Earlier releases, each rebuilt from its own commit in build/releases and
 # held to the GDS and hand-off manifest bytes recorded for it
@@ -700,3 +704,14 @@ port-core:
 
 port-core-mutants:
 	python3 tests/port_core/mutants.py --out $(PORT_CORE_DIR)/mutants --threads $(NUM_CORES)
+
+# Picture of one spare group of the routed level, flops in one colour and
+# gates and ties in another (SPARE_IMAGE_AREA in um)
+SPARE_IMAGE_AREA ?= 45 45.5 54 50.5
+
+.PHONY: spare-image
+spare-image: $(FINAL_VIEWS)
+	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(BUILD_DIR)/$(DESIGN_NAME)_spare_group.png \
+	  IMAGE_AREA='$(SPARE_IMAGE_AREA)' QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/save_spare_image.tcl \
+	  > $(BUILD_DIR)/spare_image.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_image.log; exit 1; }
+	test -s $(BUILD_DIR)/$(DESIGN_NAME)_spare_group.png

@@ -19,6 +19,7 @@ TIMING_SCRIPT = os.path.join(PROJECT_ROOT, "flow", "common", "handoff_timing.tcl
 
 # Groups of ports that the specification gives a budget, in report order
 PORT_GROUPS = ["eq_*", "dm_*", "slx_*", "rp_*"]
+CLOCKS = ["clk", "rp_clk"]
 
 # Sign-off counts a port budget from a reference register near the mean
 # clock arrival, timed at the 5% derate of its analysis (late in setup, early
@@ -500,7 +501,7 @@ def check_constraints(sdc_path, limits, findings):
             findings.error(f"clock {clock}: period {period} ps, the specification's {spec_period} ps")
         if constraints["uncertainty"][clock].get("setup") != setup or constraints["uncertainty"][clock].get("hold") != hold:
             findings.error(f"clock {clock}: uncertainty {dict(constraints['uncertainty'][clock])}, the specification's setup {setup} and hold {hold} ps")
-    for name in ("clk", "rp_clk"):
+    for name in CLOCKS:
         if name not in constraints["clocks"]:
             findings.error(f"no clock {name} in {sdc_path}")
 
@@ -782,22 +783,34 @@ def check_timing(args, limits, constrained, findings):
 
 
 def main():
+    global CLOCKS, PORT_GROUPS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="cpr_top")
     parser.add_argument("--handoff", required=True, help="hand-off folder with the LEF, Liberty, SDC and manifest")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout")
     parser.add_argument("--signoff", required=True, help="sign-off folder of the same layout, with report.json")
-    parser.add_argument("--limits", required=True, help="the level's limits file")
+    parser.add_argument("--limits", required=True, nargs="+",
+                        help="the level's limits file, and the configuration that holds its port budgets if they stand apart")
+    parser.add_argument("--clocks", nargs="+", default=["clk", "rp_clk"], help="clocks that the constraints must create")
+    parser.add_argument("--port-groups", nargs="+", default=PORT_GROUPS, help="port patterns whose budgets are compared")
     parser.add_argument("--work", required=True, help="folder for the timing runs and the report")
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
     # The timer runs in the work folder, so every path is made absolute
-    for name in ("handoff", "def_file", "signoff", "limits", "work", "platform_dir"):
+    for name in ("handoff", "def_file", "signoff", "work", "platform_dir"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
     os.makedirs(args.work, exist_ok=True)
-    with open(args.limits, "rb") as stream:
-        limits = tomllib.load(stream)
+    CLOCKS = args.clocks
+    PORT_GROUPS = args.port_groups
+
+    # Clock and port entries of every file, in the order given
+    limits = {"timing": {"clock": [], "port": []}}
+    for path in args.limits:
+        with open(path, "rb") as stream:
+            timing = tomllib.load(stream).get("timing", {})
+        for key in ("clock", "port"):
+            limits["timing"][key].extend(timing.get(key, []))
 
     findings = Findings()
     check_manifest(args.handoff, args.design, findings)

@@ -4,36 +4,36 @@ cpr_part,bench_port_transfers_per_update,0.33
 cpr_part,bench_sustained_end_ns,33823.9
 cpr_part,bench_sustained_start_ns,31321.3
 cpr_part,bench_symbols_per_cycle,8
-cpr_part,cell_area_um2,4192.45
+cpr_part,cell_area_um2,4223.72
 cpr_part,core_area_um2,8828.48
 cpr_part,die_area_um2,9239.05
 cpr_part,excepted_endpoints,0
 cpr_part,exceptions,4
-cpr_part,hold_slack_ns,0.008278
+cpr_part,hold_slack_ns,0.008968
 cpr_part,period_ns,0.8888
-cpr_part,power_mw,24.9105
-cpr_part,setup_slack_ns,0.024064
+cpr_part,power_mw,24.7743
+cpr_part,setup_slack_ns,0.019701
 cpr_part,synth_cells,27015
-cpr_part,timed_endpoints,15208
-cpr_part,wire_length_um,135109
+cpr_part,timed_endpoints,15268
+cpr_part,wire_length_um,135467
 cpr_top,bench_latency_cycles,24
 cpr_top,bench_port_transfers_per_update,0.33
 cpr_top,bench_sustained_end_ns,33823.9
 cpr_top,bench_sustained_start_ns,31321.3
 cpr_top,bench_symbols_per_cycle,8
-cpr_top,cell_area_um2,3188.24
+cpr_top,cell_area_um2,3210.47
 cpr_top,core_area_um2,67282.6
 cpr_top,die_area_um2,68584.3
 cpr_top,excepted_endpoints,396
 cpr_top,exceptions,12
-cpr_top,hold_slack_ns,0.01105
+cpr_top,hold_slack_ns,0.011789
 cpr_top,max_delays_ns,0.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,113.668
-cpr_top,setup_slack_ns,0.036146
-cpr_top,synth_cells,17236
-cpr_top,timed_endpoints,14280
-cpr_top,wire_length_um,230568
+cpr_top,power_mw,113.68
+cpr_top,setup_slack_ns,0.035686
+cpr_top,synth_cells,17251
+cpr_top,timed_endpoints,14396
+cpr_top,wire_length_um,239689
 cpr_top_eco,bench_latency_cycles,24
 cpr_top_eco,bench_port_transfers_per_update,0.33
 cpr_top_eco,bench_sustained_end_ns,33823.9

@@ -15,16 +15,20 @@ interface*, and the behaviour behind them in the *Moonwort-CPR
 specification*. These notes cover what the chip needs to place and connect
 the block.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds one register for the control software, ``LOCK_LOSSES`` at
+Release 1.1 added one register for the control software, ``LOCK_LOSSES`` at
 word address 0x205, which counts the losses of lock of the pilot search
 (*Moonwort-CPR interface*, Register map). In release 1.0 that address read
-zero. The change is a functional ECO of the released layout, and nothing
-else moves: the pins, the ports, the pins of the timing views and the
-clocks are those of release 1.0. The chip therefore needs no change beyond
-taking the new views.
+zero. It was a functional ECO of the released layout.
+
+Release 1.2 has the same function and the same pins, ports and clocks as
+release 1.1. Both levels are implemented again, with groups of spare cells
+spread through their standard-cell area, so that a later logic fix needs
+new metal masks only (*Moonwort-CPR specification*, Spare cells). The chip
+takes the new views of both levels. Each level's hand-off folder lists its
+spare cells with their masters and places (``spare_cells.txt``).
 
 Hand-off views
 --------------
@@ -32,11 +36,10 @@ Hand-off views
 The Makefile builds every view from a clean checkout, and none of them is
 kept in the repository. ``make handoff LEVEL=cpr_part`` and ``LEVEL=cpr_top``
 collect each level's views in ``build/handoff/LEVEL``, with a manifest of
-their SHA-256 hashes, and ``make signoff`` runs both. The top of release 1.1
-is the ECO's layout, whose views ``make handoff LEVEL=cpr_top LAYOUT=eco``
-collects in ``build/handoff/cpr_top_eco``, under the same file names. The
-hashes of each release's GDS and manifests are kept in ``runs/``
-(``release_1.0.sha256`` and ``release_1.1.sha256``).
+their SHA-256 hashes, and ``make signoff`` runs both. The hashes of each
+release's GDS and manifests are kept in ``runs/`` (``release_1.0.sha256``
+to ``release_1.2.sha256``), and ``make release-1.0`` and
+``make release-1.1`` rebuild the earlier releases from their commits.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +62,8 @@ hashes of each release's GDS and manifests are kept in ``runs/``
        views of the same corner. From release 1.1 the clock-to-output arcs
        of the SS view carry the 5% late derate and those of the FF view the
        5% early derate, as sign-off times the paths behind the outputs; the
-       TT view is nominal.
+       TT view is nominal. From release 1.2 the top's own flow and sign-off
+       read the partition's views with those derates too.
    * - Verilog netlist and DEF
      - ``cpr_top``, ``cpr_part``
      - The top's netlist instantiates ``cpr_part`` four times and the two
@@ -72,6 +76,11 @@ hashes of each release's GDS and manifests are kept in ``runs/``
      - One file per mode, ``func`` and ``shift``, written from the routed
        database. Port delays count from a register clock pin near the mean
        arrival of the built tree (``-reference_pin``).
+   * - spare cell list
+     - ``cpr_top``, ``cpr_part``
+     - ``spare_cells.txt``: each spare group's centre, then its cells with
+       master, lower-left corner in um and orientation, from the routed DEF.
+       A cell whose inputs are still on its group's tie nets is unused.
 
 Each level's views are written from its routed database. The Liberty views
 are written one corner to a session, because with several corners loaded

@@ -335,3 +335,63 @@ folder.
      - 413 cells added, 0 moved, 800 nets rerouted; IR 1.53% / 1.34% at
        1.25 times
      - *Release builds*
+   * - releases 1.0 and 1.1 rebuilt from their commits
+     - ``8ea0ca6``
+     - cpr_part, cpr_top
+     - GDS and hand-off views of each release, checked against its
+       SHA-256 record
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - all four recorded hashes of each release equal
+     - *Release builds*
+   * - first build with spare cells
+     - ``0447aa1``
+     - cpr_part
+     - whole sign-off
+     - +19.7 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 router; sign-off failed nine checks on tie nets named as their
+       cells
+     - 15 spare groups, 210 cells
+     - *Spare cells and a metal-only change*
+   * - both levels with spare cells, sign-off with --record
+     - ``0447aa1``
+     - cpr_part, cpr_top
+     - whole sign-off of both levels (PASS), flat timing, IR
+     - part +19.7, top +35.7 (sign-off); +14.8 (flat)
+     - 0
+     - part +9.0, top +11.8 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - spares 210 and 434 cells, farthest site 18.6 and 29.6 um; IR 1.50%
+       / 1.34% at 1.25 times
+     - *Spare cells and a metal-only change*
+   * - metal-only trial, an inverter pair at each level
+     - ``0447aa1``
+     - cpr_part, cpr_top
+     - routed copy, sign-off frozen, equiv, slack, LVS, DRC, routing (PASS)
+     - part +19.7, top +35.7 (unchanged)
+     - 0
+     - part +9.0, top +11.8 (unchanged)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - 0 cells added, removed or moved, 4 nets rerouted at each level
+     - *Spare cells and a metal-only change*
+   * - release build 1.2 from a clean checkout beside the limits
+     - ``16d1ca7``
+     - cpr_part, cpr_top
+     - GDS, hand-off views, whole sign-off of both levels at the release
+       bars (PASS at both, lock included); own checks pass but the hand-off
+       read-back (open)
+     - part +19.7, top +35.7 (sign-off); +14.8 (flat)
+     - 0
+     - part +9.0, top +11.8 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - spares 210 and 434 cells; IR 1.50% / 1.34% at 1.25 times
+     - *Release builds*

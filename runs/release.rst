@@ -2,8 +2,139 @@ Release builds
 ==============
 
 Each release records the SHA-256 of each level's GDS and hand-off manifest
-(``runs/release_1.0.sha256``, ``runs/release_1.1.sha256``), so that a
+(``runs/release_1.0.sha256`` to ``runs/release_1.2.sha256``), so that a
 rebuild can be compared with it (``sha256sum --check``).
+
+Release 1.2
+-----------
+
+Release 1.2 is ``make signoff`` on a clean clone of commit ``16d1ca7``
+with an empty build folder, cloned beside the specification's limits so
+that the lock check applies as it does in CI's checkout: both levels from
+the merged RTL to GDS with spare cells, the hand-off views of each level
+(the top's flow on the partition's hand-off views, checked equal), the
+whole sign-off run of the partition and then of the top at the release
+bars, and the project's own checks. It took 37 minutes on 15 cores,
+with 16 steps passed and 2 failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   failed: part_handoff_check top_handoff_check
+   16 passed, 2 failed
+
+Both levels are signed off at the release bars, and the lock check passed
+at both (it read the specification's limits beside the clone). Every own
+check passed but the hand-off read-back, which fails its port-slack
+comparison at both levels and stands as an open item in
+``signoff/pending``: the scan shift through all 36 chains (17,704 flops),
+flat timing in both modes at SS and FF, the partitions' copies within
+-4.6 to +0.1 ps of the top's mean, ``make ir-drop`` at 1.25 times (both
+levels 1.504% VDD, 1.337% VSS), the four-state reset check, the SLVT share,
+the port core's unit bench, and the check that the top's flow read the
+partition's hand-off views. The spare spread was measured again on the
+routed DEFs (18.6 and 29.6 um). The GDS and hand-off manifest of each level
+are recorded in ``runs/release_1.2.sha256``; the GDS files are those of the
+build in which the sign-off record and the metal-only trial were made.
+
+Earlier releases were rebuilt once during this work, each from its own
+commit by ``make release-1.0`` and ``make release-1.1`` (commit ``8ea0ca6``,
+in ``build/releases``): both gave every recorded hash, GDS and hand-off
+manifest of both levels (``runs/release_1.0.sha256``, ``c6d018e``, and
+``runs/release_1.1.sha256``, ``e49f209``), in 9 and 10 minutes.
+
+Before and after, 1.1 against 1.2. The 1.1 column is the release 1.1 build
+(partition of 1.0, top after the ECO); partition figures of 1.1 come from
+sign-off's slack check and the clock report run again on the 1.0 rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (``20939a6``)
+     - 1.2
+   * - partition setup func SS / TT / FF (ps)
+     - +24.1 / +266.0 / +337.6
+     - +19.7 / +257.0 / +320.7
+   * - partition hold func SS / TT / FF (ps)
+     - +23.5 / +14.0 / +8.3
+     - +26.3 / +14.8 / +9.0
+   * - top setup func SS / TT / FF (ps)
+     - +36.5 / +131.1 / +167.6
+     - +35.7 / +150.7 / +181.0
+   * - top hold func SS / TT / FF (ps)
+     - +24.5 / +17.3 / +10.9
+     - +27.2 / +17.1 / +11.8
+   * - top setup shift SS / TT / FF (ps)
+     - +481.2 / +578.4 / +632.2
+     - +527.1 / +603.6 / +647.8
+   * - flat func SS setup, inside / outside the partitions (ps)
+     - +19.3 / +29.6
+     - +14.8 / +28.9
+   * - flat func hold SS / FF (ps)
+     - +21.8 / +8.6
+     - +24.7 / +8.9
+   * - flat shift setup SS / FF (ps)
+     - +472.9 / +629.2
+     - +517.5 / +642.0
+   * - partitions' registers from the top's mean, flat, SS / FF (ps)
+     - -5.8 to 0.0 / +2.9 to +7.1
+     - -4.6 to -2.1 / -1.3 to +0.1
+   * - partition clock skew at SS, own report (ps)
+     - 13.3, port registers within 8.0
+     - 12.8, port registers within 7.0
+   * - top skew of clk at SS, flat / sign-off (ps)
+     - 47.0 / 41.1
+     - 61.4 / 59.5
+   * - top port registers from the mean at SS, sign-off (ps)
+     - 25.1
+     - 24.5
+   * - SLVT, partition / top / whole design
+     - 14.3% / 11.65% / 13.83%
+     - 12.3% / 9.05% / 11.76% (spares counted, LVT)
+   * - routed cells, partition / top, logic and spares
+     - 29,917 / 23,467, no spares
+     - 30,009 + 210 / 22,598 + 434
+   * - synthesized cells, partition / top
+     - 27,015 / 17,278
+     - 27,015 / 17,251
+   * - partition utilization at the start, before the taps
+     - 51.9%
+     - 52.2% (51.9% without the spares)
+   * - power at the virus workload, partition / top with the partitions
+     - 24.9 / 114.0 mW
+     - 24.8 / 113.7 mW
+   * - IR at the virus power, sign-off, top VDD / VSS
+     - 0.94% / 0.81%
+     - 0.94% / 0.81%
+   * - IR at 1.25 times, both levels, VDD / VSS
+     - 1.53% / 1.34%
+     - 1.50% / 1.34%
+   * - DRC beyond the stock rules
+     - 0 at both levels
+     - 0 at both levels (23,710 and 191,442 stock markers)
+   * - LVS
+     - clean
+     - clean, 0 of 34,358 and 0 of 25,035 nets open
+   * - die areas
+     - 9,239 / 68,584 um2
+     - 9,239 / 68,584 um2
+   * - scan shift
+     - 36 chains, 17,522 flops
+     - 36 chains, 17,704 flops (92 spare)
+   * - hand-off read-back
+     - PASS (top)
+     - FAIL at both levels on the port-slack comparison (open)
+
+The partition lost 4.4 ps of setup on its worst path, which is the same
+path as in 1.1: repair buffered the cosine register's fan-out once the
+spare groups had moved the placement (run record *Spare cells and a
+metal-only change*). Flat timing shows the same loss inside the
+partitions. The top's own register skew grew by 18 ps on one gated leaf of
+the estimator, with its port registers still within 24.5 ps of the mean.
+The top's setup at TT and FF and in shift mode gained 13 to 46 ps, and
+its worst setup (SS) lost 0.8 ps.
 
 Release 1.1
 -----------

@@ -38,6 +38,20 @@ routed DEFs (18.6 and 29.6 um). The GDS and hand-off manifest of each level
 are recorded in ``runs/release_1.2.sha256``; the GDS files are those of the
 build in which the sign-off record and the metal-only trial were made.
 
+The hand-off read-back fails its port-slack comparison at both levels. At
+the top, where it passed on release 1.1 with the same tolerance, the SS view
+reads ``eq_data[67]`` 21.3 ps higher than sign-off (313.8 against
+292.5 ps) and ``dm_data[45]`` 17.7 ps lower, against 14.3 ps. Over the 128
+equalizer inputs and 128 demapper outputs, a fit of the difference against
+the port register's clock arrival (from the mean) gives slopes of -0.20
+and +0.08 and offsets of +8.0 and -10.1 ps, so the view follows each
+register's own clock and the misses come from a scatter of about 10 ps
+around a fixed offset, which the 1.1 top stayed inside. At the partition,
+where the check is new, the ``in_*`` inputs read up to 35.1 ps lower on the
+view and the link inputs up to 11.2 ps higher, against 9.7 ps. Hold at FF
+is within tolerance at both levels, and the ports that fail keep over 230 ps
+of setup. The cause is not traced; both stand in ``signoff/pending``.
+
 Earlier releases were rebuilt once during this work, each from its own
 commit by ``make release-1.0`` and ``make release-1.1`` (commit ``8ea0ca6``,
 in ``build/releases``): both gave every recorded hash, GDS and hand-off

@@ -45,12 +45,29 @@ reads ``eq_data[67]`` 21.3 ps higher than sign-off (313.8 against
 equalizer inputs and 128 demapper outputs, a fit of the difference against
 the port register's clock arrival (from the mean) gives slopes of -0.20
 and +0.08 and offsets of +8.0 and -10.1 ps, so the view follows each
-register's own clock and the misses come from a scatter of about 10 ps
-around a fixed offset, which the 1.1 top stayed inside. At the partition,
-where the check is new, the ``in_*`` inputs read up to 35.1 ps lower on the
-view and the link inputs up to 11.2 ps higher, against 9.7 ps. Hold at FF
-is within tolerance at both levels, and the ports that fail keep over 230 ps
-of setup. The cause is not traced; both stand in ``signoff/pending``.
+register's own clock, and the misses are a scatter of about 10 ps around
+the offset. Timing the routed top in the layout tool with the same
+constraints, once with the flow's SPEF (which the views are written from)
+and once with sign-off's own extraction, traced the scatter to the
+parasitics:
+
+.. code-block:: text
+
+   eq_data[67] -> u_eq.pair_data[67]   port net 5.0 fF, slack 306.0 ps   flow SPEF
+                                       port net 7.2 fF, slack 292.8 ps   sign-off's SPEF (sign-off: 292.5)
+   u_demap.dm_data[45] -> dm_data[45]  slack 333.1 ps flow SPEF, 337.8 ps sign-off's SPEF
+
+At the partition, where the check is new, the ``in_*`` inputs read up to
+35.1 ps lower on the view (``in_data[7]`` 419.8 against 454.9 ps). The
+check takes a port's sign-off slack from the endpoints whose worst path
+starts at the port. ``in_data[7]`` also feeds ``u_link.nbe_out[7]``, and
+that path is the port's worst: 410.6 ps with sign-off's parasitics (410.7
+with the flow's), 9.2 ps under the view, as the top's inputs sit. Sign-off's
+facts give that endpoint under another start point, so the check compared
+the view with the input register's 454.9 ps. The partition's miss is the
+check's reading; the top's is the views' extraction. Both stand in
+``signoff/pending``, and writing the hand-off views from sign-off's
+parasitics is the fix for a later release.
 
 Earlier releases were rebuilt once during this work, each from its own
 commit by ``make release-1.0`` and ``make release-1.1`` (commit ``8ea0ca6``,

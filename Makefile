@@ -357,14 +357,21 @@ final: $(FINAL_VIEWS)
 HANDOFF_OUTPUT_DERATE_SS = 1.05
 HANDOFF_OUTPUT_DERATE_FF = 0.95
 HANDOFF_DIR = build/handoff/$(LAYOUT_NAME)
+# The top's views and SPEF carry sign-off's own extraction, which the chip's
+# timing of the block reads as sign-off does. The partition's stay on the
+# flow's extraction, because the top's flow reads its views before sign-off.
+HANDOFF_SPEF_cpr_top = build/signoff/$(LAYOUT_NAME)/parasitics/SS.spef
+HANDOFF_SPEF ?= $(or $(HANDOFF_SPEF_$(DESIGN_NAME)),$(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).spef)
 handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
 HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl scripts/spare_cells.py
 
-$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES)
+$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
+  $(wildcard $(HANDOFF_SPEF))
 	start=$$SECONDS
+	test -s $(HANDOFF_SPEF) || { echo "No parasitics $(HANDOFF_SPEF): run the level's sign-off first"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/log
 	export VIEW_NAME=$(DESIGN_NAME) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) \
-	  VIEW_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(abspath $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).spef)
+	  VIEW_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(abspath $(HANDOFF_SPEF))
 	$(call write-view,SS,$(call handoff-libs,SS),$(HANDOFF_DIR)/log,$(HANDOFF_OUTPUT_DERATE_SS))
 	$(call write-view,FF,$(call handoff-libs,FF),$(HANDOFF_DIR)/log,$(HANDOFF_OUTPUT_DERATE_FF))
 	$(call write-view,TT,$(call handoff-libs,TT),$(HANDOFF_DIR)/log)
@@ -378,7 +385,8 @@ $(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS)
 	$(call list-spares,$(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def,$(HANDOFF_DIR)/spare_cells.txt)
 	rm $(HANDOFF_DIR)/spare_cells_spread.txt
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(addprefix $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME),.v .spef .def) $(HANDOFF_DIR)/
+	cp $(addprefix $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME),.v .def) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME).spef
 	(cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^log$$\|^manifest')) > $@.next
 	mv $@.next $@
 	$(call log-time,handoff)

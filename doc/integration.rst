@@ -70,7 +70,10 @@ to ``release_1.2.sha256``), and ``make release-1.0`` and
        top SRAM macros.
    * - SPEF
      - ``cpr_top``, ``cpr_part``
-     - Extracted from the routed layout.
+     - Extracted from the routed layout. From release 1.2 the top's SPEF and
+       its timing views carry the sign-off run's own extraction, so that
+       the chip times the block's ports as sign-off did. The partition's
+       come from the flow's extraction, which the top's flow reads.
    * - SDC
      - ``cpr_top``, ``cpr_part``
      - One file per mode, ``func`` and ``shift``, written from the routed

@@ -52,11 +52,12 @@ step part_handoff_check make handoff-check LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
-# Top on the partition's hand-off views
+# Top on the partition's hand-off views; its own views take sign-off's
+# parasitics
 step top_final make final LEVEL=cpr_top
 step top_partition_views same_views
-step top_handoff make handoff LEVEL=cpr_top
 step top_signoff verdict signoff run signoff/cpr_top.toml -j 6 --release
+step top_handoff make handoff LEVEL=cpr_top
 step top_handoff_check make handoff-check LEVEL=cpr_top
 step top_scan_shift make scan-shift LEVEL=cpr_top
 step top_flat_timing make flat-timing LEVEL=cpr_top

@@ -382,16 +382,29 @@ folder.
      - 0 router, 0 deck beyond stock
      - 0 cells added, removed or moved, 4 nets rerouted at each level
      - *Spare cells and a metal-only change*
-   * - release build 1.2 from a clean checkout beside the limits
+   * - first release build 1.2 from a clean checkout beside the limits
      - ``16d1ca7``
      - cpr_part, cpr_top
      - GDS, hand-off views, whole sign-off of both levels at the release
        bars (PASS at both, lock included); own checks pass but the hand-off
-       read-back (open)
+       read-back at both levels
      - part +19.7, top +35.7 (sign-off); +14.8 (flat)
      - 0
      - part +9.0, top +11.8 (FF)
      - 0
      - 0 router, 0 deck beyond stock
      - spares 210 and 434 cells; IR 1.50% / 1.34% at 1.25 times
+     - *Release builds*
+   * - release build 1.2, the top's views from sign-off's parasitics
+     - ``c0fb0e2``
+     - cpr_part, cpr_top
+     - GDS, hand-off views, whole sign-off of both levels at the release
+       bars (PASS at both, lock included); own checks pass but the
+       partition's hand-off read-back (open)
+     - part +19.7, top +35.7 (sign-off); +14.8 (flat)
+     - 0
+     - part +9.0, top +11.8 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - same GDS as ``16d1ca7``; top read-back PASS
      - *Release builds*

@@ -8,54 +8,84 @@ rebuild can be compared with it (``sha256sum --check``).
 Release 1.2
 -----------
 
-Release 1.2 is ``make signoff`` on a clean clone of commit ``16d1ca7``
+Release 1.2 is ``make signoff`` on a clean clone of commit ``c0fb0e2``
 with an empty build folder, cloned beside the specification's limits so
 that the lock check applies as it does in CI's checkout: both levels from
-the merged RTL to GDS with spare cells, the hand-off views of each level
-(the top's flow on the partition's hand-off views, checked equal), the
-whole sign-off run of the partition and then of the top at the release
-bars, and the project's own checks. It took 37 minutes on 15 cores,
-with 16 steps passed and 2 failed:
+the merged RTL to GDS with spare cells, the partition's hand-off views
+(which the top's flow reads, checked equal), the whole sign-off run of the
+partition and then of the top at the release bars, the top's hand-off views
+from its sign-off parasitics, and the project's own checks. It took 59
+minutes on 15 cores, with 17 steps passed and 1 failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   failed: part_handoff_check
+   17 passed, 1 failed
+
+The build shared the machine with a CI run for its first ten minutes. Its
+GDS files and the partition's hand-off manifest have the bytes of the first
+release build below; the top's manifest differs, because its views and SPEF
+now carry sign-off's extraction.
+
+Both levels are signed off at the release bars, and the lock check passed
+at both (it read the specification's limits beside the clone). Every own
+check passed but the partition's hand-off read-back, which is new in this
+release and stands as an open item in ``signoff/pending``: the top's
+hand-off read-back, the scan shift through all 36 chains (17,704 flops),
+flat timing in both modes at SS and FF, the partitions' copies within -4.6
+to +0.1 ps of the top's mean, ``make ir-drop`` at 1.25 times (both levels
+1.504% VDD, 1.337% VSS), the four-state reset check, the SLVT share, the
+port core's unit bench, and the check that the top's flow read the
+partition's hand-off views. The spare spread was measured again on the
+routed DEFs (18.6 and 29.6 um). The GDS and hand-off manifest of each level
+are recorded in ``runs/release_1.2.sha256``; the GDS files are those of the
+build in which the sign-off record and the metal-only trial were made.
+
+First release build and the hand-off read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release build, of commit ``16d1ca7`` (37 minutes), gave the same
+verdicts and GDS bytes, and 16 steps passed and 2 failed: the hand-off
+read-back of both levels.
 
 .. code-block:: text
 
    SIGNOFF PASS cpr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    failed: part_handoff_check top_handoff_check
-   16 passed, 2 failed
 
-Both levels are signed off at the release bars, and the lock check passed
-at both (it read the specification's limits beside the clone). Every own
-check passed but the hand-off read-back, which fails its port-slack
-comparison at both levels and stands as an open item in
-``signoff/pending``: the scan shift through all 36 chains (17,704 flops),
-flat timing in both modes at SS and FF, the partitions' copies within
--4.6 to +0.1 ps of the top's mean, ``make ir-drop`` at 1.25 times (both
-levels 1.504% VDD, 1.337% VSS), the four-state reset check, the SLVT share,
-the port core's unit bench, and the check that the top's flow read the
-partition's hand-off views. The spare spread was measured again on the
-routed DEFs (18.6 and 29.6 um). The GDS and hand-off manifest of each level
-are recorded in ``runs/release_1.2.sha256``; the GDS files are those of the
-build in which the sign-off record and the metal-only trial were made.
-
-The hand-off read-back fails its port-slack comparison at both levels. At
-the top, where it passed on release 1.1 with the same tolerance, the SS view
-reads ``eq_data[67]`` 21.3 ps higher than sign-off (313.8 against
-292.5 ps) and ``dm_data[45]`` 17.7 ps lower, against 14.3 ps. Over the 128
-equalizer inputs and 128 demapper outputs, a fit of the difference against
-the port register's clock arrival (from the mean) gives slopes of -0.20
-and +0.08 and offsets of +8.0 and -10.1 ps, so the view follows each
-register's own clock, and the misses are a scatter of about 10 ps around
-the offset. Timing the routed top in the layout tool with the same
-constraints, once with the flow's SPEF (which the views are written from)
-and once with sign-off's own extraction, traced the scatter to the
-parasitics:
+At the top, where the read-back passed on release 1.1 with the same
+tolerance, the SS view read ``eq_data[67]`` 21.3 ps higher than sign-off
+(313.8 against 292.5 ps) and ``dm_data[45]`` 17.7 ps lower, against
+14.3 ps. Over the 128 equalizer inputs and 128 demapper outputs, a fit of
+the difference against the port register's clock arrival (from the mean)
+gave slopes of -0.20 and +0.08 and offsets of +8.0 and -10.1 ps, so the
+view follows each register's own clock, and the misses were a scatter of
+about 10 ps around the offset. Timing the routed top in the layout tool
+with the same constraints, once with the flow's SPEF (which the views were
+written from) and once with sign-off's own extraction, traced the scatter
+to the parasitics:
 
 .. code-block:: text
 
    eq_data[67] -> u_eq.pair_data[67]   port net 5.0 fF, slack 306.0 ps   flow SPEF
                                        port net 7.2 fF, slack 292.8 ps   sign-off's SPEF (sign-off: 292.5)
    u_demap.dm_data[45] -> dm_data[45]  slack 333.1 ps flow SPEF, 337.8 ps sign-off's SPEF
+
+Commit ``c0fb0e2`` writes the top's views, and takes its hand-off SPEF, from
+sign-off's SS parasitics (one RC set serves every corner in ASAP7). The
+check then passes, with every group's difference within 0.6 ps of its
+offset:
+
+.. code-block:: text
+
+   setup SS:  group            ports  view worst  sign-off worst  difference from      to  tolerance
+              dm_* outputs       129       277.8           285.2             -7.8    -7.2       14.3
+              eq_* inputs        130       223.8           216.2             +5.8    +8.0       14.3
+              slx_* inputs        44        96.5            88.9             +7.5    +7.6       14.3
+              slx_* outputs       44       173.4           181.0             -7.7    -7.6       14.3
 
 At the partition, where the check is new, the ``in_*`` inputs read up to
 35.1 ps lower on the view (``in_data[7]`` 419.8 against 454.9 ps). The
@@ -64,10 +94,9 @@ starts at the port. ``in_data[7]`` also feeds ``u_link.nbe_out[7]``, and
 that path is the port's worst: 410.6 ps with sign-off's parasitics (410.7
 with the flow's), 9.2 ps under the view, as the top's inputs sit. Sign-off's
 facts give that endpoint under another start point, so the check compared
-the view with the input register's 454.9 ps. The partition's miss is the
-check's reading; the top's is the views' extraction. Both stand in
-``signoff/pending``, and writing the hand-off views from sign-off's
-parasitics is the fix for a later release.
+the view with the input register's 454.9 ps. That miss is the check's
+reading, and it stays open. The partition's views keep the flow's
+extraction, because the top's flow reads them before any sign-off run.
 
 Earlier releases were rebuilt once during this work, each from its own
 commit by ``make release-1.0`` and ``make release-1.1`` (commit ``8ea0ca6``,

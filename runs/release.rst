@@ -185,7 +185,8 @@ sign-off's slack check and the clock report run again on the 1.0 rebuild.
      - 36 chains, 17,704 flops (92 spare)
    * - hand-off read-back
      - PASS (top)
-     - FAIL at both levels on the port-slack comparison (open)
+     - top PASS (views from sign-off's parasitics); partition, new, FAIL on
+       the port-slack comparison (open)
 
 The partition lost 4.4 ps of setup on its worst path, which is the same
 path as in 1.1: repair buffered the cosine register's fan-out once the

@@ -83,11 +83,12 @@ define write-view
 endef
 
 # Partition abstract for the top (PART_ABSTRACT_DIR in its config). The views
-# come from the routed partition and its extracted SPEF once it has been
-# finished, and from its placement until then (PART_SOURCE=place or final
-# chooses). They are written as the partition's hand-off views are, with the
-# corner's derate on the clock-to-output arcs, so that the top's flow and
-# sign-off time the partition's outputs as the chip will.
+# come from the routed partition and sign-off's extraction of it (make
+# parasitics LEVEL=cpr_part) once it has been finished, and from its
+# placement until then (PART_SOURCE=place or final chooses). They are written
+# as the partition's hand-off views are, from the same SPEF of each corner and
+# with the corner's derate on the clock-to-output arcs, so that the top's flow
+# and sign-off time the partition as the chip will.
 ifeq ($(LEVEL),cpr_top)
 PART_NAME = cpr_part
 PART_BUILD_DIR = build/$(PART_NAME)
@@ -95,10 +96,12 @@ PART_RESULTS = $(PART_BUILD_DIR)/orfs/results/$(PLATFORM)/$(PART_NAME)/base
 PART_SOURCE ?= $(if $(wildcard $(PART_BUILD_DIR)/final/$(PART_NAME).spef),final,place)
 PART_DB_place = $(PART_RESULTS)/3_4_place_resized.odb
 PART_DB_final = $(PART_RESULTS)/6_final.odb
-PART_SPEF_final = $(PART_BUILD_DIR)/final/$(PART_NAME).spef
+PART_SPEF_DIR_final = $(PART_BUILD_DIR)/parasitics
+PART_SPEF_final = $(foreach corner,SS FF TT,$(PART_SPEF_DIR_final)/$(corner).spef)
 PART_READY_place = $(PART_BUILD_DIR)/place/checks.txt
 PART_READY_final = $(PART_SPEF_final)
 PART_DB = $(PART_DB_$(PART_SOURCE))
+PART_SPEF_DIR = $(PART_SPEF_DIR_$(PART_SOURCE))
 PART_SPEF = $(PART_SPEF_$(PART_SOURCE))
 PART_SDC = constraints/$(PART_NAME).sdc
 PART_MEMORY_LIBS = $(foreach memory,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
@@ -112,8 +115,8 @@ $(PART_BUILD_DIR)/place/checks.txt:
 	@echo "The partition is not placed yet: make place LEVEL=$(PART_NAME)"
 	exit 1
 
-$(PART_SPEF_final):
-	@echo "The partition is not finished yet: make final LEVEL=$(PART_NAME)"
+$(PART_SPEF_final) &: $(PART_BUILD_DIR)/final/$(PART_NAME).def
+	@echo "The partition's sign-off extraction is missing or older than its layout: make parasitics LEVEL=$(PART_NAME)"
 	exit 1
 
 $(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
@@ -124,7 +127,7 @@ $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	rm -rf $(PART_ABSTRACT_DIR) && mkdir -p $(PART_ABSTRACT_DIR) $(BUILD_DIR)
 	export VIEW_NAME=$(PART_NAME) VIEW_DIR=$(PART_ABSTRACT_DIR) VIEW_DB=$(abspath $(PART_DB)) \
 	  VIEW_SDC=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_SPEF=$(if $(PART_SPEF),$(abspath $(PART_SPEF)))
+	  VIEW_SPEF_DIR=$(if $(PART_SPEF_DIR),$(abspath $(PART_SPEF_DIR)))
 	$(call write-view,SS,$(PART_LIBS_SS),$(PART_ABSTRACT_DIR),$(HANDOFF_OUTPUT_DERATE_SS))
 	$(call write-view,FF,$(PART_LIBS_FF),$(PART_ABSTRACT_DIR),$(HANDOFF_OUTPUT_DERATE_FF))
 	$(call write-view,TT,$(PART_LIBS_TT),$(PART_ABSTRACT_DIR))
@@ -357,21 +360,46 @@ final: $(FINAL_VIEWS)
 HANDOFF_OUTPUT_DERATE_SS = 1.05
 HANDOFF_OUTPUT_DERATE_FF = 0.95
 HANDOFF_DIR = build/handoff/$(LAYOUT_NAME)
-# The top's views and SPEF carry sign-off's own extraction, which the chip's
-# timing of the block reads as sign-off does. The partition's stay on the
-# flow's extraction, because the top's flow reads its views before sign-off.
-HANDOFF_SPEF_cpr_top = build/signoff/$(LAYOUT_NAME)/parasitics/SS.spef
-HANDOFF_SPEF ?= $(or $(HANDOFF_SPEF_$(DESIGN_NAME)),$(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).spef)
+# The views and the SPEF carry sign-off's own extraction, one SPEF a corner,
+# which the chip's timing of the block reads as sign-off does. The top's
+# flow reads the partition's views before the partition is signed off, so
+# each level's extraction is made by sign-off in a folder of its own, which
+# the top's abstract of the partition reads too.
+HANDOFF_CORNERS = SS FF TT
+HANDOFF_EXTRACTION_DIR = $(LAYOUT_DIR)/parasitics
+HANDOFF_EXTRACTION = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_EXTRACTION_DIR)/$(corner).spef)
+HANDOFF_SPEF_DIR ?= $(HANDOFF_EXTRACTION_DIR)
+HANDOFF_SPEF_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
 handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
 HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl scripts/spare_cells.py
 
-$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
-  $(wildcard $(HANDOFF_SPEF))
+# Sign-off's extraction of the routed layout. The run writes its own time
+# into each SPEF header, which is emptied, so the same layout gives the same
+# bytes.
+$(HANDOFF_EXTRACTION) &: $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def signoff/$(LAYOUT_NAME).toml
 	start=$$SECONDS
-	test -s $(HANDOFF_SPEF) || { echo "No parasitics $(HANDOFF_SPEF): run the level's sign-off first"; exit 1; }
+	rm -rf $(HANDOFF_EXTRACTION_DIR) && mkdir -p $(HANDOFF_EXTRACTION_DIR)
+	signoff run signoff/$(LAYOUT_NAME).toml --only parasitics -j $(NUM_CORES) --out $(HANDOFF_EXTRACTION_DIR)/run \
+	  > $(HANDOFF_EXTRACTION_DIR)/run.log 2>&1 || { tail -5 $(HANDOFF_EXTRACTION_DIR)/run.log; exit 1; }
+	tail -1 $(HANDOFF_EXTRACTION_DIR)/run.log
+	for corner in $(HANDOFF_CORNERS); do
+	  sed '1,20s/^\*DATE .*/*DATE ""/' $(HANDOFF_EXTRACTION_DIR)/run/parasitics/$$corner.spef > $(HANDOFF_EXTRACTION_DIR)/$$corner.spef
+	done
+	$(call log-time,parasitics)
+
+.PHONY: parasitics
+parasitics: $(HANDOFF_EXTRACTION)
+
+$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
+  $(filter $(HANDOFF_EXTRACTION),$(HANDOFF_SPEF_FILES)) $(wildcard $(HANDOFF_SPEF_FILES))
+	start=$$SECONDS
+	for spef in $(HANDOFF_SPEF_FILES); do
+	  test -s $$spef || { echo "No parasitics $$spef: run the level's sign-off first"; exit 1; }
+	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/log
 	export VIEW_NAME=$(DESIGN_NAME) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) \
-	  VIEW_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(abspath $(HANDOFF_SPEF))
+	  VIEW_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF_DIR=$(abspath $(HANDOFF_SPEF_DIR)) \
+	  VIEW_SPEF=$(abspath $(HANDOFF_SPEF_DIR))/SS.spef
 	$(call write-view,SS,$(call handoff-libs,SS),$(HANDOFF_DIR)/log,$(HANDOFF_OUTPUT_DERATE_SS))
 	$(call write-view,FF,$(call handoff-libs,FF),$(HANDOFF_DIR)/log,$(HANDOFF_OUTPUT_DERATE_FF))
 	$(call write-view,TT,$(call handoff-libs,TT),$(HANDOFF_DIR)/log)
@@ -386,7 +414,7 @@ $(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS)
 	rm $(HANDOFF_DIR)/spare_cells_spread.txt
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(addprefix $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME),.v .def) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
 	(cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^log$$\|^manifest')) > $@.next
 	mv $@.next $@
 	$(call log-time,handoff)
@@ -676,7 +704,8 @@ trial: $(TRIAL_FINAL_VIEWS)
 
 # Hand-off views read back as chip integration reads them: the LEF against
 # the routed DEF, the mode constraints against the limits, and the timing
-# views at the port budgets against sign-off's port slacks
+# views at the port budgets against sign-off's layout, parasitics and
+# constraints, which the check times again port by port
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_DEF ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)
@@ -690,7 +719,7 @@ HANDOFF_CHECK_OPTIONS_cpr_part = --limits signoff/cpr_part.limits.toml signoff/c
 handoff-check:
 	python3 scripts/check_handoff.py --design $(DESIGN_NAME) --handoff $(HANDOFF_CHECK_VIEWS) \
 	  --def $(HANDOFF_CHECK_DEF) --signoff $(HANDOFF_CHECK_SIGNOFF) $(HANDOFF_CHECK_OPTIONS_$(DESIGN_NAME)) \
-	  --platform-dir $(PLATFORM_DIR) --work $(HANDOFF_CHECK_WORK)
+	  --platform-dir $(PLATFORM_DIR) --work $(HANDOFF_CHECK_WORK) --threads $(NUM_CORES)
 
 # Earlier releases, each rebuilt from its own commit in build/releases and
 # held to the GDS and hand-off manifest bytes recorded for it

@@ -6,9 +6,9 @@ import argparse
 import fnmatch
 import hashlib
 import json
-import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tomllib
@@ -21,16 +21,12 @@ TIMING_SCRIPT = os.path.join(PROJECT_ROOT, "flow", "common", "handoff_timing.tcl
 PORT_GROUPS = ["eq_*", "dm_*", "slx_*", "rp_*"]
 CLOCKS = ["clk", "rp_clk"]
 
-# Sign-off counts a port budget from a reference register near the mean
-# clock arrival, timed at the 5% derate of its analysis (late in setup, early
-# in hold, for inputs and outputs alike). The outside world here starts from
-# the mean arrival with the same derate. The tolerance allows the reference's
-# own distance from the mean, with derated slews, as a share of the mean
-# arrival, and a fixed part for the view's tables, the port slew and the
-# driver's derate.
-OCV_DERATE = 0.05
-REFERENCE_ALLOWANCE = 0.03
+# Each side's figure for a port is its worst path through the port, with the
+# budgets counted from sign-off's own reference register, so the views and
+# sign-off's layout see the same outside world. What is left between them is
+# the view's tables, the port slew and the driver's derate.
 MODEL_ALLOWANCE_PS = 5.0
+TIMER_TIMEOUT_S = 1800
 
 
 class Findings:
@@ -546,7 +542,7 @@ def group_of(port, direction):
     return f"{port} {direction}"
 
 
-# Timing on the view
+# Timing on the view and on sign-off's layout
 
 def liberty_pins(path):
     pins = {}
@@ -574,7 +570,7 @@ def write_wrapper(path, design, pins):
         stream.write(f"  {design} u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
 
 
-def write_outside(path, limits, constraints, budgets, arrivals, corner, path_delay):
+def write_outside(path, limits, constraints, budgets, references, path_delay):
     rows = ["# Outside world of the block at its ports, in ps and fF"]
     for clock, period in sorted(constraints["clocks"].items()):
         rows.append(f"create_clock -name {clock} -period {period:g} [get_ports {clock}]")
@@ -585,11 +581,9 @@ def write_outside(path, limits, constraints, budgets, arrivals, corner, path_del
     load = spec_port_value(limits, "*", "func", "load_ff")
     rows.append(f"set_driving_cell -lib_cell {driver} [all_inputs]")
     rows.append(f"set_load {load:g} [all_outputs]")
-    derate = 1.0 + OCV_DERATE if path_delay == "max" else 1.0 - OCV_DERATE
-    rows.append("# The chip clocks the registers across each port with the block's own mean")
-    rows.append(f"# arrival, derated by {derate:g}, so that arrival stands in every delay")
+    rows.append("# Each budget counts from the clock arrival at sign-off's reference register")
     for port, budget in sorted(budgets.items()):
-        arrival = arrivals[(budget["clock"], corner)] * derate
+        arrival = references[budget["clock"]]
         if budget["direction"] == "input":
             delay = arrival + budget[path_delay]
         else:
@@ -599,38 +593,62 @@ def write_outside(path, limits, constraints, budgets, arrivals, corner, path_del
         stream.write("\n".join(rows) + "\n")
 
 
-def signoff_port_slacks(facts_path, path_delay):
-    # Sign-off's timing facts hold the worst path of every endpoint with its
-    # start point, so a port whose register is bound by another path has no row
-    slacks = {}
-    with open(facts_path) as stream:
-        for row in stream:
-            if not row.startswith("slack\t"):
-                continue
-            fields = row.rstrip("\n").split("\t")
-            _, bound, check, _, value, endpoint, startpoint = fields[:7]
-            if bound != path_delay:
-                continue
-            if check in ("setup", "hold"):
-                port = startpoint
-            elif check in ("output setup", "output hold"):
-                port = endpoint
-            else:
-                continue
-            if "/" in port:
-                continue
-            slack = float(value) * 1000.0
-            slacks[port] = min(slack, slacks.get(port, math.inf))
-    return slacks
-
-
-def run_view_timing(args, corner, path_delay, budgets, constraints, limits, arrivals, findings):
-    liberty = os.path.join(args.handoff, f"{args.design}_{corner}.lib")
-    facts = os.path.join(args.signoff, "timing", "func", corner, "sta.tsv")
-    for path in (liberty, facts):
-        if not os.path.isfile(path):
-            findings.error(f"missing: {path}")
+def run_timer(command, work, environment, findings, what):
+    os.makedirs(work, exist_ok=True)
+    result = os.path.join(work, "port_slack.tsv")
+    log = os.path.join(work, "timing.log")
+    environment = dict(os.environ, CHECK_OUT=result, **environment)
+    if os.path.exists(result):
+        os.remove(result)
+    with open(log, "w") as stream:
+        try:
+            run = subprocess.run(command + ["-exit", TIMING_SCRIPT], env=environment, stdout=stream,
+                                 stderr=subprocess.STDOUT, cwd=work, timeout=TIMER_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            findings.error(f"the timing run on {what} did not end in {TIMER_TIMEOUT_S} s, see {log}")
             return None
+    log_text = read_text(log)
+    errors = re.findall(r"^(?:Error|\[ERROR).*$", log_text, re.MULTILINE)
+    if run.returncode != 0 or not os.path.isfile(result) or errors:
+        findings.error(f"the timing run on {what} failed (exit {run.returncode}) {' '.join(errors[:1])}, see {log}")
+        return None
+    for message in re.findall(r"^(?:Warning|\[WARNING).*$", log_text, re.MULTILINE):
+        findings.line(f"timer on {what}: {message}")
+    slacks = {}
+    far_ends = {}
+    references = {}
+    for row in read_text(result).splitlines():
+        fields = row.split("\t")
+        if fields[0] == "reference" and len(fields) == 4:
+            references[fields[1]] = (fields[2], float(fields[3]))
+        elif fields[0] == "port" and len(fields) == 6:
+            slacks[fields[1]] = None if fields[4] == "none" else float(fields[4])
+            far_ends[fields[1]] = fields[5]
+        else:
+            findings.error(f"unread line in {result}: {row}")
+            return None
+    return slacks, far_ends, references, log
+
+
+def time_signoff(args, corner, path_delay, budgets, findings):
+    # Sign-off's own layout, parasitics and constraints of this corner, in
+    # the session that its timing script sets up
+    script = os.path.join(args.signoff, "timing", "func", corner, "sta.tcl")
+    if not os.path.isfile(script):
+        findings.error(f"missing: {script}")
+        return None
+    environment = dict(CHECK_SIDE="signoff", CHECK_SIGNOFF_SCRIPT=script, CHECK_PATH_DELAY=path_delay,
+                       CHECK_PORTS=" ".join(sorted(budgets)))
+    command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads)]
+    return run_timer(command, os.path.join(args.work, corner, "signoff"), environment, findings,
+                     f"sign-off's {corner} layout")
+
+
+def time_view(args, corner, path_delay, budgets, constraints, limits, references, findings):
+    liberty = os.path.join(args.handoff, f"{args.design}_{corner}.lib")
+    if not os.path.isfile(liberty):
+        findings.error(f"missing: {liberty}")
+        return None
     cell_libs = sorted(
         os.path.join(args.platform_dir, "lib", "NLDM", name)
         for name in os.listdir(os.path.join(args.platform_dir, "lib", "NLDM"))
@@ -638,36 +656,19 @@ def run_view_timing(args, corner, path_delay, budgets, constraints, limits, arri
     if not cell_libs:
         findings.error(f"no {corner} buffer library for the port driver in {args.platform_dir}")
         return None
-    work = os.path.join(args.work, corner)
+    work = os.path.join(args.work, corner, "view")
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, f"{args.design}_chip.v")
     outside = os.path.join(work, "outside.sdc")
-    result = os.path.join(work, "port_slack.tsv")
-    log = os.path.join(work, "timing.log")
     write_wrapper(wrapper, args.design, liberty_pins(liberty))
-    write_outside(outside, limits, constraints, budgets, arrivals, corner, path_delay)
-    environment = dict(os.environ, CHECK_CELL_LIBS=" ".join(cell_libs), CHECK_LIBERTY=liberty, CHECK_WRAPPER=wrapper,
-                       CHECK_TOP=f"{args.design}_chip", CHECK_CONSTRAINTS=outside, CHECK_OUT=result,
-                       CHECK_PATH_DELAY=path_delay, CHECK_PORTS=" ".join(sorted(budgets)))
-    if os.path.exists(result):
-        os.remove(result)
-    with open(log, "w") as stream:
-        run = subprocess.run([args.sta, "-no_splash", "-exit", TIMING_SCRIPT], env=environment, stdout=stream,
-                             stderr=subprocess.STDOUT, cwd=work)
-    log_text = read_text(log)
-    if run.returncode != 0 or not os.path.isfile(result):
-        findings.error(f"the timing run on {os.path.basename(liberty)} failed (exit {run.returncode}), see {log}")
-        return None
-    for message in re.findall(r"^(?:Error|Warning|\[ERROR|\[WARNING).*$", log_text, re.MULTILINE):
-        findings.line(f"timer: {message}")
-    view = {}
-    for row in read_text(result).splitlines():
-        port, direction, _, slack = row.split("\t")
-        view[port] = None if slack == "none" else float(slack)
-    return view, signoff_port_slacks(facts, path_delay), log
+    write_outside(outside, limits, constraints, budgets, references, path_delay)
+    environment = dict(CHECK_SIDE="view", CHECK_CELL_LIBS=" ".join(cell_libs), CHECK_LIBERTY=liberty, CHECK_WRAPPER=wrapper,
+                       CHECK_TOP=f"{args.design}_chip", CHECK_CONSTRAINTS=outside, CHECK_PATH_DELAY=path_delay,
+                       CHECK_PORTS=" ".join(sorted(budgets)))
+    return run_timer([args.sta, "-no_splash"], work, environment, findings, os.path.basename(liberty))
 
 
-def compare_slacks(title, budgets, view, signoff, tolerances, findings, table):
+def compare_slacks(title, budgets, view, signoff, far_ends, tolerance, findings, table):
     groups = defaultdict(list)
     for port, budget in budgets.items():
         groups[group_of(port, budget["direction"])].append(port)
@@ -675,40 +676,37 @@ def compare_slacks(title, budgets, view, signoff, tolerances, findings, table):
     findings.line(f"  {'group':16} {'ports':>5} {'view worst':>11} {'sign-off worst':>15} {'difference from':>16} {'to':>7} {'tolerance':>10}")
     for group in sorted(groups):
         ports = groups[group]
-        missing_view = [port for port in ports if view.get(port) is None]
-        missing_signoff = [port for port in ports if port not in signoff]
-        for port in missing_view:
-            findings.error(f"{title}: {port} has no constrained path in the view")
-        both = [port for port in ports if view.get(port) is not None and port in signoff]
+        for port in ports:
+            if view.get(port) is None:
+                findings.error(f"{title}: {port} has no constrained path on the view")
+            if signoff.get(port) is None:
+                findings.error(f"{title}: {port} has no constrained path in sign-off's timing")
+        both = [port for port in ports if view.get(port) is not None and signoff.get(port) is not None]
         if not both:
             findings.error(f"{title}: no port of {group} is timed on both sides")
             continue
-        clock = budgets[both[0]]["clock"]
-        tolerance = tolerances[clock]
-        # A port whose register sign-off reports through another start point
-        # has no row of its own. Its own slack is at least its group's worst,
-        # so it is held to that bound, from one side only.
-        group_worst = min(signoff[port] for port in both)
-        for port in missing_signoff:
-            if view.get(port) is None:
-                continue
-            findings.line(f"  {port}: no path of its own in sign-off's timing, held to the group's worst "
-                          f"({view[port]:.1f} ps on the view, at least {group_worst - tolerance:.1f})")
-            if view[port] < group_worst - tolerance:
-                findings.error(f"{title}: {port} {view[port]:.1f} ps on the view, below its group's worst in "
-                               f"sign-off ({group_worst:.1f}, tolerance {tolerance:.1f})")
         differences = {port: view[port] - signoff[port] for port in both}
-        for port in both:
-            table.append(f"{title}\t{port}\t{view[port]:.1f}\t{signoff[port]:.1f}\t{differences[port]:+.1f}\t{tolerance:.1f}")
+        for port in sorted(both):
+            table.append(f"{title}\t{port}\t{view[port]:.1f}\t{signoff[port]:.1f}\t{differences[port]:+.1f}\t{tolerance:.1f}\t{far_ends[port]}")
             if abs(differences[port]) > tolerance:
-                findings.error(f"{title}: {port} {view[port]:.1f} ps on the view, {signoff[port]:.1f} ps in sign-off "
+                findings.error(f"{title}: {port} {view[port]:.1f} ps on the view, {signoff[port]:.1f} ps in sign-off's timing "
                                f"({differences[port]:+.1f}, tolerance {tolerance:.1f})")
+            if view[port] < 0:
+                findings.error(f"{title}: {port} misses on the view by {-view[port]:.1f} ps")
         findings.line(f"  {group:16} {len(ports):5d} {min(view[port] for port in both):11.1f} "
                       f"{min(signoff[port] for port in both):15.1f} {min(differences.values()):+16.1f} "
                       f"{max(differences.values()):+7.1f} {tolerance:10.1f}")
-        for port in both:
-            if view[port] < 0:
-                findings.error(f"{title}: {port} misses on the view by {-view[port]:.1f} ps")
+
+
+def extraction_hash(path):
+    # The header's date is the time of the run, not part of the extraction
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for number, row in enumerate(stream):
+            if number < 20 and row.startswith(b"*DATE "):
+                row = b'*DATE ""\n'
+            hasher.update(row)
+    return hasher.hexdigest()
 
 
 def check_timing(args, limits, constrained, findings):
@@ -728,17 +726,18 @@ def check_timing(args, limits, constrained, findings):
     layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
     if file_hash(args.def_file) not in layouts:
         findings.error(f"sign-off in {args.signoff} did not run on the routed DEF {args.def_file}")
-    figures = report.get("figures", {})
-    arrivals = {}
-    for clock in constraints["clocks"]:
-        for corner in ("SS", "FF"):
-            key = f"clock_arrival_{clock}_func_{corner}_ns"
-            if key not in figures:
-                findings.error(f"sign-off's report has no figure {key}")
-                return
-            arrivals[(clock, corner)] = figures[key] * 1000.0
-    findings.line("mean clock arrival at the port registers (sign-off): " +
-                  ", ".join(f"{clock} {corner} {value:.1f} ps" for (clock, corner), value in sorted(arrivals.items())))
+
+    # The hand-off SPEF against sign-off's slow extraction
+    handoff_spef = os.path.join(args.handoff, f"{args.design}.spef")
+    signoff_spef = os.path.join(args.signoff, "parasitics", "SS.spef")
+    for path in (handoff_spef, signoff_spef):
+        if not os.path.isfile(path):
+            findings.error(f"missing: {path}")
+            return
+    if extraction_hash(handoff_spef) != extraction_hash(signoff_spef):
+        findings.error(f"the hand-off SPEF is not sign-off's extraction {signoff_spef}")
+    else:
+        findings.line("the hand-off SPEF is sign-off's SS extraction, the header's date aside")
 
     # Liberty pins against the LEF's and the budgets
     slow_liberty = os.path.join(args.handoff, f"{args.design}_SS.lib")
@@ -770,15 +769,30 @@ def check_timing(args, limits, constrained, findings):
 
     table = []
     for corner, path_delay, title in (("SS", "max", "setup SS"), ("FF", "min", "hold FF")):
-        tolerances = {clock: REFERENCE_ALLOWANCE * arrivals[(clock, corner)] + MODEL_ALLOWANCE_PS for clock in constraints["clocks"]}
-        timed = run_view_timing(args, corner, path_delay, budgets, constraints, limits, arrivals, findings)
+        shutil.rmtree(os.path.join(args.work, corner), ignore_errors=True)
+        timed = time_signoff(args, corner, path_delay, budgets, findings)
         if timed is None:
             continue
-        view, signoff, log = timed
-        findings.line(f"{title}: view timed in {os.path.relpath(log, args.work)}")
-        compare_slacks(title, budgets, view, signoff, tolerances, findings, table)
+        signoff, far_ends, found, signoff_log = timed
+        references = {}
+        for clock in sorted({budget["clock"] for budget in budgets.values()}):
+            if clock not in found:
+                findings.error(f"{title}: sign-off's constraints give the budgets of {clock} no reference register")
+                continue
+            pin, arrival = found[clock]
+            references[clock] = arrival
+            findings.line(f"{title}: budgets of {clock} count from {pin}, clock arrival {arrival:.1f} ps")
+        if len(references) != len({budget["clock"] for budget in budgets.values()}):
+            continue
+        timed = time_view(args, corner, path_delay, budgets, constraints, limits, references, findings)
+        if timed is None:
+            continue
+        view, _, _, view_log = timed
+        findings.line(f"{title}: sign-off's layout timed in {os.path.relpath(signoff_log, args.work)}, "
+                      f"the view in {os.path.relpath(view_log, args.work)}")
+        compare_slacks(title, budgets, view, signoff, far_ends, MODEL_ALLOWANCE_PS, findings, table)
     with open(os.path.join(args.work, "port_slacks.tsv"), "w") as stream:
-        stream.write("check\tport\tview_ps\tsignoff_ps\tdifference_ps\ttolerance_ps\n")
+        stream.write("check\tport\tview_ps\tsignoff_ps\tdifference_ps\ttolerance_ps\tsignoff_far_end\n")
         stream.write("\n".join(table) + "\n")
 
 
@@ -795,7 +809,9 @@ def main():
     parser.add_argument("--port-groups", nargs="+", default=PORT_GROUPS, help="port patterns whose budgets are compared")
     parser.add_argument("--work", required=True, help="folder for the timing runs and the report")
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--sta", default="sta", help="timer of the view")
+    parser.add_argument("--openroad", default="openroad", help="timer of sign-off's layout, which sign-off ran")
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     # The timer runs in the work folder, so every path is made absolute
     for name in ("handoff", "def_file", "signoff", "work", "platform_dir"):

@@ -38,9 +38,11 @@ if {[regexp -line {^\s*set_driving_cell.*$} $sdc_text line]} {
   utl::error FLW 801 "The view constraints still drive a port: $line"
 }
 
+# Parasitics of this corner from a folder of one SPEF a corner (SS.spef),
+# or estimates before routing
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+  read_spef $::env(VIEW_SPEF_DIR)/$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -334,7 +334,9 @@ Register map
 
 Addresses are word addresses. Unlisted addresses read zero. A write to an
 unlisted address or to a read-only register is acknowledged and changes
-nothing. All registers are in the ``clk`` domain and reset by ``rst_n``.
+nothing. A write-one-to-clear bit (W1C) is cleared by a write with that bit
+set, and a write with it clear leaves it alone. All registers are in the
+``clk`` domain and reset by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +366,10 @@ nothing. All registers are in the ``clk`` domain and reset by ``rst_n``.
        ``plan_select``
    * - 0x201
      - ``STATUS``
-     - RO
+     - RO, bit 2 W1C
      - 0
-     - bit 0 ``locked``, bit 1 ``anchored``, bits 15:8 ``ptr``
+     - bit 0 ``locked``, bit 1 ``anchored``, bit 2 ``lock_lost``, bits 15:8
+       ``ptr``
    * - 0x202
      - ``FRAME_MISMATCH``
      - RO
@@ -399,6 +402,13 @@ loss, so ``locked`` falls and the count neither rises nor clears. A read
 has no side effect, so a read cut by a reset of ``rp_rst_n`` can simply be
 made again.
 
+``lock_lost`` is set in every cycle in which the pilot search loses lock,
+by the same results that ``LOCK_LOSSES`` counts, and still once the count
+has stopped at 0xFFFF. Software polls this one bit and clears it once it has
+handled the loss, for example by writing 0x4 to ``STATUS``. Only bit 2 of
+that write takes effect. A read has no side effect. A reset of ``rst_n``
+clears the bit, and a reset of ``rp_rst_n`` alone leaves it as it is.
+
 The pilot and coefficient stores are not reset, and they hold unknown data
 after power-up. ``pilot_enable`` and ``reload_enable`` must stay low until
 the sequence and the selected plan have been written.
@@ -430,11 +440,23 @@ Requests that meet
      - Not atomic. Each of the four writes is seen by the first reload that
        reads the row after it, so a reload between the writes loads a set
        made of old and new taps. Rewrite an idle plan and switch to it.
-   * - Read of ``LOCK_LOSSES`` against a loss of lock
-     - The read returns the count as it stands in the cycle in which the
-       core performs the access, so a loss whose result takes effect at the
-       end of that cycle is not in the value read and shows in the next
-       read.
+   * - Read of ``LOCK_LOSSES`` or ``STATUS`` against a loss of lock
+     - The read returns the count and ``lock_lost`` as they stand in the
+       cycle in which the core performs the access, so a loss whose result
+       takes effect at the end of that cycle is not in the value read and
+       shows in the next read.
+   * - Loss of lock in the cycle in which the core performs a write that
+       clears ``lock_lost``
+     - The loss wins and ``lock_lost`` stays set. A loss one cycle earlier
+       is cleared by the write, and one a cycle later sets the bit again.
+   * - Write that clears ``lock_lost`` against ``LOCK_LOSSES``
+     - The count is not affected. Every loss is counted, whether or not its
+       ``lock_lost`` has been cleared.
+   * - ``lock_lost`` over a reset of ``rp_rst_n`` alone
+     - Kept. The bit is in the ``clk`` domain, which that reset does not
+       reach.
+   * - ``lock_lost`` over a reset of ``rst_n``
+     - Cleared, with the count and every other register.
    * - Two port requests
      - Cannot meet: the handshake carries one transfer at a time.
    * - Access in the first cycle after a ``rst_n`` reset

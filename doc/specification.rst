@@ -423,6 +423,11 @@ loss, because a result can only lose lock while the search is enabled, so
 loses lock after four bad pilots, locks again on the same entry and is then
 stopped by software leaves a count of 1.
 
+The same result also sets the bit ``lock_lost`` of ``STATUS``, also when the
+count has stopped at 0xFFFF. The bit stays set until software writes a one
+to it or ``rst_n`` resets it, so software can poll one bit instead of keeping
+the last count. The interface document gives its access rules.
+
 Master and adjustment
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -890,3 +895,12 @@ Revision history
        implemented again from them, with spare cells (see Spare cells), and
        the top reads the partition's hand-off views. Nothing changes at the
        pins or in the function.
+   * - 1.3
+     - The sticky loss-of-lock bit ``lock_lost`` in ``STATUS`` (bit 2, write
+       one to clear, see Pilot-position search), a change request after
+       release 1.2. The control software can then poll one bit and clear it
+       once it has handled a loss of lock, without keeping the last
+       ``LOCK_LOSSES`` value. It is the one RTL change since release 1.2,
+       one register in the port core, and it is built into the routed 1.2
+       layout as a metal-only change with the spare cells (see Spare cells).
+       Nothing changes at the pins.

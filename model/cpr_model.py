@@ -25,6 +25,7 @@ ADDR_MASTER = 0x203
 ADDR_UPDATES = 0x204
 ADDR_LOCK_LOSSES = 0x205
 CONTROL_MASK = 0x3F03
+STATUS_LOCK_LOST = 0x004
 
 COS = [round(127 * math.cos(2 * math.pi * p / 256)) for p in range(256)]
 SIN = [round(127 * math.sin(2 * math.pi * p / 256)) for p in range(256)]
@@ -170,19 +171,21 @@ class CprModel:
         else:
             raise ModelError(f"address {addr:#x} is not in a store")
 
-    def run(self, stream, writes=(), tail=160):
+    def run(self, stream, writes=(), tail=160, exact_writes=()):
         """Run from a reset of rst_n.
 
         stream holds one (flags, eq_data, slx_in) a cycle from pair time 0, and
         writes holds (cycle, addr, data) with the cycle from which each write is in
-        effect, a multiple of 32. Idle cycles are appended for the tail.
+        effect, a multiple of 32. exact_writes holds (cycle, addr, data) for
+        writes to STATUS that the design performs in exactly that cycle. Idle
+        cycles are appended for the tail.
         """
-        return _Run(self, stream, writes, tail)
+        return _Run(self, stream, writes, tail, exact_writes)
 
 
 class _Run:
 
-    def __init__(self, model, stream, writes, tail):
+    def __init__(self, model, stream, writes, tail, exact_writes=()):
         self.model = model
         self.steps = model.steps
         self.phases = model.phases
@@ -196,12 +199,18 @@ class _Run:
             if cycle % BLOCK:
                 raise ModelError(f"write to {addr:#x} takes effect in cycle {cycle}, not at a block edge")
             self.writes.setdefault(cycle, []).append((addr, data))
+        self.exact_writes = {}
+        for cycle, addr, data in exact_writes:
+            if addr != ADDR_STATUS:
+                raise ModelError(f"write to {addr:#x} in a given cycle: only STATUS is modelled so")
+            self.exact_writes.setdefault(cycle, []).append((addr, data))
 
         # control and status
         self.control = 0
         self.mismatch = 0
         self.updates = 0
         self.lock_losses = 0
+        self.lock_lost = 0
 
         # tracking state by block
         blocks = self.cycles // BLOCK
@@ -263,6 +272,8 @@ class _Run:
             self.model.store_write(addr, data)
         elif addr == ADDR_CONTROL:
             self.control = data & CONTROL_MASK
+        elif addr == ADDR_STATUS and data & STATUS_LOCK_LOST:
+            self.lock_lost = 0
 
     def read(self, addr):
         if addr < 0x100:
@@ -280,7 +291,7 @@ class _Run:
         raise ModelError(f"no read in a given cycle for address {addr:#x}")
 
     def _status(self):
-        return self.locked | (self.anchored << 1) | (self.ptr << 8)
+        return self.locked | (self.anchored << 1) | (self.lock_lost << 2) | (self.ptr << 8)
 
     # one pair time
 
@@ -290,6 +301,9 @@ class _Run:
             for addr, data in self.writes.get(t, ()):
                 self._write(addr, data)
             self._begin_block(block)
+        # a loss in this cycle sets lock_lost again after a clearing write
+        for addr, data in self.exact_writes.get(t, ()):
+            self._write(addr, data)
 
         flags, data, slx_in = inputs
         valid = flags & 1
@@ -435,6 +449,7 @@ class _Run:
                         self.hits = self.misses = 0
                         self.gen += 1
                         self.lock_losses = min(self.lock_losses + 1, 0xFFFF)
+                        self.lock_lost = 1
                         self.events.append((t, "loss", index))
                 else:
                     self.hits = 0

@@ -8,7 +8,8 @@ import sys
 
 from channel import Traffic, Trajectory, decision_errors, random_pilot_store
 from cpr_model import (ADDR_CONTROL, ADDR_FRAME_MISMATCH, ADDR_LOCK_LOSSES, ADDR_MASTER, ADDR_STATUS,
-                       ADDR_UPDATES, BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, CprModel, ModelError, slx_word)
+                       ADDR_UPDATES, BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, STATUS_LOCK_LOST, CprModel,
+                       ModelError, slx_word)
 
 GENERATOR = "model/gen_cases.py"
 PILOT_SEED = 1
@@ -44,6 +45,7 @@ class Case:
         self.timed = []
         self.timed_reads = []
         self.exact_reads = []
+        self.exact_writes = []
         self.reads = list(FINAL_READS)
         self.after = None
         self.ends_in_reset = False
@@ -66,7 +68,7 @@ def pilot_preload(store):
 
 def run_case(case, model, store):
     stim, sent = case.traffic.render(store)
-    run = model.run(stim, case.writes())
+    run = model.run(stim, case.writes(), exact_writes=case.exact_writes)
     return stim, sent, run
 
 
@@ -526,6 +528,70 @@ def case_lock_losses(phases, store):
     return case
 
 
+FLAG_STRETCHES = [(160, 352), (928, 1184), (1696, 1920)]
+FLAG_LOSS_RUNS = [280, 1100]
+FLAG_HOLD_WRITE = (544, 0xFFFFFFFB)
+FLAG_CLEAR_WRITE = (736, STATUS_LOCK_LOST)
+FLAG_LAST_WRITE = (1344, 0x00000000)
+# read cycle and whether lock_lost is set then
+FLAG_READS = [(448, 1), (640, 1), (832, 0), (1248, 1), (1568, 1)]
+FLAG_COUNT_READ = 1000
+
+
+def case_lock_lost(phases, store):
+    case = Case("lock_lost", "STATUS lock_lost set by losses of lock, held over reads and writes without bit 2, "
+                "cleared by a write of bit 2, and set by a loss in the cycle of a clearing write", 2048, seed=1305)
+    traffic = case.traffic
+    traffic.set_valid(START, case.length - TAIL)
+
+    # pilots come in stretches, and STATUS is read between them, where ptr and locked stay put
+    entry = 0
+    for first, last in FLAG_STRETCHES:
+        entry = traffic.pilots_every(LOSS_SPACING, first, last, entry=entry)
+    case.loss_runs = [traffic.corrupt_pilots(first, 4) for first in FLAG_LOSS_RUNS]
+    for run in case.loss_runs:
+        case.notes.append("pilot cycles " + ", ".join(map(str, run)) + " carry random symbols, so the lock is "
+                          f"lost in cycle {run[-1] + PILOT_LATENCY}")
+    traffic.phase = smooth_phases((40.0, -20.0, 130.0, 75.0), (1.0, 2.0, -1.0, 0.0), phases)
+    traffic.noise = 1.0
+    case.preload = pilot_preload(store)
+    case.control = [(ADDR_CONTROL, control())]
+    case.timed = [(FLAG_HOLD_WRITE[0], ADDR_STATUS, FLAG_HOLD_WRITE[1]),
+                  (FLAG_CLEAR_WRITE[0], ADDR_STATUS, FLAG_CLEAR_WRITE[1]),
+                  (FLAG_LAST_WRITE[0], ADDR_STATUS, FLAG_LAST_WRITE[1])]
+    case.timed_reads = sorted([(cycle, ADDR_STATUS) for cycle, _ in FLAG_READS] + [(FLAG_COUNT_READ, ADDR_LOCK_LOSSES)])
+    case.exact_writes = [(case.loss_runs[1][-1] + PILOT_LATENCY, ADDR_STATUS, STATUS_LOCK_LOST)]
+    case.notes.append("the exact write of bit 2 is performed in the cycle of the second loss, "
+                      "which sets lock_lost all the same")
+    case.reads = FINAL_READS + [ADDR_LOCK_LOSSES]
+    return case
+
+
+def lock_lost_expectations(case, run):
+    problems = []
+    losses = [e[0] for e in run.events if e[1] == "loss"]
+    locks = [e[0] for e in run.events if e[1] == "lock"]
+    expected = [pilots[-1] + PILOT_LATENCY for pilots in case.loss_runs]
+    if losses != expected:
+        problems.append(f"losses in cycles {losses}, expected {expected}")
+    for loss, later in zip(losses, losses[1:] + [case.length]):
+        if not any(loss < t < later for t in locks):
+            problems.append(f"no lock between the loss in cycle {loss} and cycle {later}")
+    cycle, _, _ = case.exact_writes[0]
+    if len(losses) < 2 or cycle != losses[1]:
+        problems.append(f"the exact write in cycle {cycle} is not in the cycle of the second loss")
+    if run.status_seen[cycle] & STATUS_LOCK_LOST or not run.status_seen[cycle + 1] & STATUS_LOCK_LOST:
+        problems.append(f"lock_lost is not clear before and set after the exact write in cycle {cycle}")
+    for read, flag in FLAG_READS:
+        value = run.read_in_cycle(ADDR_STATUS, read + BLOCK // 2)
+        if bool(value & STATUS_LOCK_LOST) != bool(flag) or not value & 1:
+            problems.append(f"STATUS read in cycle {read} finds {value:08x}")
+    if run.registers[ADDR_LOCK_LOSSES] != len(case.loss_runs) or not run.registers[ADDR_STATUS] & STATUS_LOCK_LOST:
+        problems.append(f"LOCK_LOSSES {run.registers[ADDR_LOCK_LOSSES]} and STATUS "
+                        f"{run.registers[ADDR_STATUS]:08x} at the end")
+    return problems
+
+
 # Checks on a built case
 
 def check_case(case, run):
@@ -554,8 +620,16 @@ def check_case(case, run):
             if (before ^ data) & PILOT_ENABLE and any(traffic.pilot[t] is not None for t in window):
                 problems.append(f"pilot_enable changes in cycle {cycle} with pilots nearby")
 
+    # the design clears lock_lost between 2 and 15 cycles after a T write is raised, the model
+    # from the next block, so no loss may fall in between
+    losses = [e[0] for e in run.events if e[1] == "loss"]
+    for cycle, addr, data in case.timed:
+        if addr == ADDR_STATUS and data & STATUS_LOCK_LOST and any(cycle <= t <= cycle + BLOCK for t in losses):
+            problems.append(f"T write in cycle {cycle} clears lock_lost next to a loss of lock")
+
     operations = sorted([cycle for cycle, _, _ in case.timed] + [cycle for cycle, _ in case.timed_reads]
-                        + [cycle - 16 for cycle, _ in case.exact_reads])
+                        + [cycle - 16 for cycle, _ in case.exact_reads]
+                        + [cycle - 16 for cycle, _, _ in case.exact_writes])
     for earlier, later in zip(operations, operations[1:]):
         if later - earlier < MIN_TIMED_GAP:
             problems.append(f"port operations in cycles {earlier} and {later} are closer than {MIN_TIMED_GAP}")
@@ -594,7 +668,10 @@ def write_case(case, folder, stim, run, phases):
     lines += [f"T {cycle} {addr:03x} {data:08x}" for cycle, addr, data in case.timed]
     lines += [f"R {cycle} {addr:03x} {run.read_in_cycle(addr, cycle + BLOCK // 2):08x}"
               for cycle, addr in case.timed_reads]
-    lines += [f"X {cycle} {addr:03x} {run.read_in_cycle(addr, cycle):08x}" for cycle, addr in case.exact_reads]
+    # exact reads and writes in one list, in cycle order
+    exact = [(cycle, f"X {cycle} {addr:03x} {run.read_in_cycle(addr, cycle):08x}") for cycle, addr in case.exact_reads]
+    exact += [(cycle, f"W {cycle} {addr:03x} {data:08x}") for cycle, addr, data in case.exact_writes]
+    lines += [line for _, line in sorted(exact)]
     lines += [f"E {addr:03x} {run.read(addr):08x}" for addr in case.reads]
     with open(os.path.join(folder, "setup.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -607,14 +684,14 @@ def write_case(case, folder, stim, run, phases):
 
 
 def read_case(folder):
-    setup = {"P": [], "C": [], "T": [], "E": [], "R": [], "X": []}
+    setup = {"P": [], "C": [], "T": [], "E": [], "R": [], "X": [], "W": []}
     with open(os.path.join(folder, "setup.txt")) as handle:
         for line in handle:
             fields = line.split("#", 1)[0].split()
             if not fields:
                 continue
             kind = fields[0]
-            if kind in ("T", "R", "X") and len(fields) == 4:
+            if kind in ("T", "R", "X", "W") and len(fields) == 4:
                 setup[kind].append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
             elif kind in ("P", "C", "E") and len(fields) == 3:
                 setup[kind].append((int(fields[1], 16), int(fields[2], 16)))
@@ -645,7 +722,7 @@ def verify(folder, model):
     for addr, data in setup["P"]:
         model.store_write(addr, data)
     writes = [(0, a, d) for a, d in setup["C"]] + [(c + BLOCK, a, d) for c, a, d in setup["T"]]
-    run = model.run(stim, writes)
+    run = model.run(stim, writes, exact_writes=setup["W"])
     for t, (valid, data, slx) in enumerate(expect[:len(stim)]):
         got = (run.dm_valid[t], run.dm_data[t], run.slx_out[t])
         if got != (valid, data, slx):
@@ -670,7 +747,7 @@ def verify(folder, model):
 
 BUILDERS = [case_virus, case_reset_a, case_reset_b, case_midframe, case_midframe_restart,
             case_pilot_burst, case_slx_misaligned, case_gaps, case_ramps, case_quadrant, case_reload,
-            case_lock_losses]
+            case_lock_losses, case_lock_lost]
 CASE_ORDER = [(builder.__name__[len("case_"):], "reset_a" if builder is case_reset_b else None)
               for builder in BUILDERS]
 
@@ -737,6 +814,8 @@ def expectations(case, run, sent):
             problems.append(f"four corrupted pilots give {missed}, losses {losses}, locks after {relocks}")
     if case.name == "lock_losses":
         problems += lock_loss_expectations(case, run)
+    if case.name == "lock_lost":
+        problems += lock_lost_expectations(case, run)
     if case.name == "slx_misaligned" and run.registers[ADDR_FRAME_MISMATCH] != case.expected_mismatch:
         problems.append(f"FRAME_MISMATCH {run.registers[ADDR_FRAME_MISMATCH]}, "
                         f"expected {case.expected_mismatch}")
@@ -788,7 +867,7 @@ def lock_loss_expectations(case, run):
         if not any(loss < t < later for t in locks):
             problems.append(f"no lock between the loss in cycle {loss} and cycle {later}")
     off = case.timed[1][0] + BLOCK
-    if run.status_seen[off - 1] & 1 != 1 or run.status_seen[off + 1] != 0:
+    if run.status_seen[off - 1] & 1 != 1 or run.status_seen[off + 1] & ~STATUS_LOCK_LOST != 0:
         problems.append(f"STATUS {run.status_seen[off - 1]:x} before and {run.status_seen[off + 1]:x} "
                         f"after pilot_enable falls")
 

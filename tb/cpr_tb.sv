@@ -4,6 +4,7 @@
 module cpr_tb;
 
   typedef struct packed {
+    logic        write;
     logic [31:0] cycle;
     logic [9:0]  addr;
     logic [31:0] data;
@@ -17,7 +18,7 @@ module cpr_tb;
 
   // The core samples the request with the first clk edge after the rp_clk
   // edge that registers it at the pins, and performs a register access in the
-  // cycle that begins two edges later. An exact read keeps its rp_clk edge
+  // cycle that begins two edges later. An exact access keeps its rp_clk edge
   // this far from every clk edge, so that no simulator sees a race.
   localparam int  ACCESS_EDGES = 2;
   localparam longint EDGE_MARGIN_PS = 150;
@@ -117,7 +118,7 @@ module cpr_tb;
   port_op_t     end_reads [$];
   port_op_t     preload_writes [$];
   port_op_t     timed_reads [$];
-  port_op_t     exact_reads [$];
+  port_op_t     exact_accesses [$];
   bit           starts_alone [string];
   int           stream_length;
   int           first_valid_pair;
@@ -285,7 +286,7 @@ module cpr_tb;
     if (!preload_only) begin
       config_writes.delete();
       timed_reads.delete();
-      exact_reads.delete();
+      exact_accesses.delete();
       timed_writes.delete();
       end_reads.delete();
     end
@@ -297,16 +298,17 @@ module cpr_tb;
       count = $sscanf(line, "%s", command);
       if (count < 1 || command == "") continue;
       cycle = 0;
-      if (command == "T" || command == "R" || command == "X")
+      if (command == "T" || command == "R" || command == "X" || command == "W")
         count = $sscanf(line, "%s %d %h %h", command, cycle, addr, data) - 1;
       else if (command == "E") count = $sscanf(line, "%s %h %h", command, addr, data);
       else if (command == "P" || command == "C") count = $sscanf(line, "%s %h %h", command, addr, data);
       else fatal($sformatf("%s: unknown setup command '%s'", name, command));
       if (count != 3 || addr > 32'h3FF) fatal($sformatf("%s: bad setup line '%s'", name, line));
+      operation.write = command == "P" || command == "C" || command == "T" || command == "W";
       operation.cycle = cycle;
       operation.addr = addr[9:0];
       operation.data = data;
-      if (command == "X") starts_alone[name] = 1;
+      if (command == "X" || command == "W") starts_alone[name] = 1;
       if (command == "P") begin
         written = 0;
         for (int i = 0; i < earlier_preloads; i++) begin
@@ -323,7 +325,11 @@ module cpr_tb;
             fatal($sformatf("%s: timed reads out of order at cycle %0d", name, cycle));
           timed_reads.push_back(operation);
         end
-        if (command == "X") exact_reads.push_back(operation);
+        if (command == "X" || command == "W") begin
+          if (exact_accesses.size() > 0 && cycle <= int'(exact_accesses[$].cycle))
+            fatal($sformatf("%s: exact accesses out of order at cycle %0d", name, cycle));
+          exact_accesses.push_back(operation);
+        end
         if (command == "T") begin
           if (cycle % 32 != 0) fatal($sformatf("%s: timed write at cycle %0d is not on a block", name, cycle));
           if (timed_writes.size() > 0 && cycle <= int'(timed_writes[$].cycle))
@@ -391,11 +397,11 @@ module cpr_tb;
     case_name = name;
     read_setup(name, 0);
     read_stream(name);
-    $display("case %s: %0d cycles, %0d configuration writes, %0d timed writes, %0d timed reads, %0d exact reads, %0d end reads",
-             name, stream_length, config_writes.size(), timed_writes.size(), timed_reads.size(), exact_reads.size(),
+    $display("case %s: %0d cycles, %0d configuration writes, %0d timed writes, %0d timed reads, %0d exact accesses, %0d end reads",
+             name, stream_length, config_writes.size(), timed_writes.size(), timed_reads.size(), exact_accesses.size(),
              end_reads.size());
     deadline_ns = $realtime + 3.0 * (stream_length + 4000) * period_ns
-                  + 300.0 * (config_writes.size() + timed_writes.size() + timed_reads.size() + exact_reads.size()
+                  + 300.0 * (config_writes.size() + timed_writes.size() + timed_reads.size() + exact_accesses.size()
                              + end_reads.size()) + 50000.0;
   endtask
 
@@ -832,17 +838,17 @@ module cpr_tb;
     return first + ACCESS_EDGES - zero_edge;
   endfunction
 
-  // Extra reset cycles that give every exact read of the case an rp_clk edge
-  task automatic exact_read_delay(input int first_zero_edge, output int delay);
+  // Extra reset cycles that give every exact access of the case an rp_clk edge
+  task automatic exact_access_delay(input int first_zero_edge, output int delay);
     bit fits;
     for (delay = 0; delay < MAX_START_DELAY; delay++) begin
       fits = 1;
-      foreach (exact_reads[i]) begin
-        if (rp_edge_for_access(first_zero_edge + delay + int'(exact_reads[i].cycle)) == 0) fits = 0;
+      foreach (exact_accesses[i]) begin
+        if (rp_edge_for_access(first_zero_edge + delay + int'(exact_accesses[i].cycle)) == 0) fits = 0;
       end
       if (fits) return;
     end
-    fatal($sformatf("%s: no start within %0d cycles suits the exact reads", case_name, MAX_START_DELAY));
+    fatal($sformatf("%s: no start within %0d cycles suits the exact accesses", case_name, MAX_START_DELAY));
   endtask
 
   // Reads raised just after the rising edge that begins their cycle, whose
@@ -872,28 +878,40 @@ module cpr_tb;
     end
   endtask
 
-  // Reads that the core performs in exactly the given cycle. The request is
-  // raised 2 ns ahead of the rp_clk edge that leads to that cycle.
-  task automatic exact_read_loop(input int generation);
+  // Reads and writes that the core performs in exactly the given cycle. The
+  // request is raised 2 ns ahead of the rp_clk edge that leads to that cycle.
+  task automatic exact_access_loop(input int generation);
     logic [31:0] data;
     int rp_edge;
     real raise_ns;
-    foreach (exact_reads[i]) begin
-      rp_edge = rp_edge_for_access(zero_edge + int'(exact_reads[i].cycle));
-      if (rp_edge == 0) fatal($sformatf("bench: no rp_clk edge for the exact read in cycle %0d", exact_reads[i].cycle));
+    string kind;
+    foreach (exact_accesses[i]) begin
+      kind = exact_accesses[i].write ? "write" : "read";
+      rp_edge = rp_edge_for_access(zero_edge + int'(exact_accesses[i].cycle));
+      if (rp_edge == 0)
+        fatal($sformatf("bench: no rp_clk edge for the exact %s in cycle %0d", kind, exact_accesses[i].cycle));
       raise_ns = (rp_edge_ps(rp_edge) - 2000) / 1000.0;
-      if (raise_ns < $realtime) fatal($sformatf("bench: exact read in cycle %0d planned too late", exact_reads[i].cycle));
+      if (raise_ns < $realtime)
+        fatal($sformatf("bench: exact %s in cycle %0d planned too late", kind, exact_accesses[i].cycle));
       #(raise_ns - $realtime);
       if (generation != stream_generation || finished) return;
       if (port_busy || rp_ack !== 1'b0)
-        fatal($sformatf("the port is busy before the exact read in cycle %0d", exact_reads[i].cycle));
-      if (access_cycle(rp_edge_after(to_ps($realtime))) != int'(exact_reads[i].cycle))
-        fatal($sformatf("bench: exact read raised at %0.3f ns misses cycle %0d", $realtime, exact_reads[i].cycle));
-      port_read(exact_reads[i].addr, data);
-      $display("read of %03h performed in cycle %0d returned %08h", exact_reads[i].addr, exact_reads[i].cycle, data);
-      if (data !== exact_reads[i].data)
-        error($sformatf("read of %03h performed in cycle %0d returned %08h, expected %08h", exact_reads[i].addr,
-                        exact_reads[i].cycle, data, exact_reads[i].data));
+        fatal($sformatf("the port is busy before the exact %s in cycle %0d", kind, exact_accesses[i].cycle));
+      if (access_cycle(rp_edge_after(to_ps($realtime))) != int'(exact_accesses[i].cycle))
+        fatal($sformatf("bench: exact %s raised at %0.3f ns misses cycle %0d", kind, $realtime,
+                        exact_accesses[i].cycle));
+      if (exact_accesses[i].write) begin
+        port_write(exact_accesses[i].addr, exact_accesses[i].data);
+        $display("write of %08h to %03h performed in cycle %0d", exact_accesses[i].data, exact_accesses[i].addr,
+                 exact_accesses[i].cycle);
+        continue;
+      end
+      port_read(exact_accesses[i].addr, data);
+      $display("read of %03h performed in cycle %0d returned %08h", exact_accesses[i].addr, exact_accesses[i].cycle,
+               data);
+      if (data !== exact_accesses[i].data)
+        error($sformatf("read of %03h performed in cycle %0d returned %08h, expected %08h", exact_accesses[i].addr,
+                        exact_accesses[i].cycle, data, exact_accesses[i].data));
     end
   endtask
 
@@ -928,28 +946,28 @@ module cpr_tb;
   endtask
 
   // Case reset and configuration, then the stream from pair time 0. A case
-  // with exact reads holds rst_n low a little longer, until pair time 0 falls
-  // where every exact read has an rp_clk edge to go with.
+  // with exact accesses holds rst_n low a little longer, until pair time 0
+  // falls where every exact access has an rp_clk edge to go with.
   task automatic start_case();
     int delay;
     int planned_zero_edge;
     assert_clk_reset();
     delay = 0;
-    if (exact_reads.size() > 0) begin
-      exact_read_delay(edge_count + 21, delay);
-      $display("pair time 0 delayed by %0d cycles for the exact reads", delay);
+    if (exact_accesses.size() > 0) begin
+      exact_access_delay(edge_count + 21, delay);
+      $display("pair time 0 delayed by %0d cycles for the exact accesses", delay);
     end
     planned_zero_edge = edge_count + 21 + delay;
     wait_clocks(16 + delay);
     release_clk_reset();
-    if (exact_reads.size() > 0 && zero_edge != planned_zero_edge)
+    if (exact_accesses.size() > 0 && zero_edge != planned_zero_edge)
       fatal($sformatf("bench: pair time 0 at edge %0d, planned for %0d", zero_edge, planned_zero_edge));
     case_active = 1;
     stream_driven = 1;
     stream_generation++;
   endtask
 
-  // A case with exact reads starts from a case reset of its own, once the
+  // A case with exact accesses starts from a case reset of its own, once the
   // case before it has run to its end
   task automatic start_next_case(input string name);
     case_active = 0;
@@ -965,7 +983,7 @@ module cpr_tb;
     fork
       timed_write_loop(generation);
       timed_read_loop(generation);
-      exact_read_loop(generation);
+      exact_access_loop(generation);
     join_none
     foreach (config_writes[i]) begin
       port_write(config_writes[i].addr, config_writes[i].data);
@@ -1048,7 +1066,8 @@ module cpr_tb;
     foreach (register_addresses[i]) read_expect(register_addresses[i], '0, "after power-up");
     foreach (unmapped_addresses[i]) read_expect(unmapped_addresses[i], '0, "(unmapped)");
 
-    // Writes to read-only and unmapped addresses are ignored
+    // Writes to read-only and unmapped addresses are ignored, and a write of
+    // ones to STATUS finds lock_lost clear
     for (int i = 1; i < 6; i++) port_write(register_addresses[i], '1);
     foreach (unmapped_addresses[i]) port_write(unmapped_addresses[i], '1);
     foreach (register_addresses[i]) read_expect(register_addresses[i], '0, "after writes of ones");
@@ -1218,11 +1237,11 @@ module cpr_tb;
     read_and_check(ADDR_CONTROL, "after a write cut by rp_rst_n");
   endtask
 
-  // LOCK_LOSSES across the resets. A reset of rp_rst_n alone, 96 cycles
-  // after the last timed write, must keep the count for the next timed
-  // read. After the case a reset of rst_n must clear it, for a read raised
-  // in the first cycle after the reset.
-  task automatic lock_losses_rp_reset();
+  // LOCK_LOSSES and the lock_lost bit of STATUS across the resets. A reset
+  // of rp_rst_n alone, 96 cycles after the last timed write, must keep them
+  // for the next timed read. After the case a reset of rst_n must clear both,
+  // for a read raised in the first cycle after the reset and one after it.
+  task automatic loss_rp_reset();
     int cycle;
     if (timed_writes.size() == 0) fatal($sformatf("%s has no timed write to place the rp_rst_n reset after", case_name));
     cycle = int'(timed_writes[$].cycle) + 96;
@@ -1241,7 +1260,7 @@ module cpr_tb;
     port_busy = 0;
   endtask
 
-  task automatic lock_losses_clear();
+  task automatic loss_clear(input logic [9:0] first_addr, input logic [9:0] second_addr);
     logic [31:0] data;
     case_active = 0;
     stream_driven = 0;
@@ -1251,9 +1270,10 @@ module cpr_tb;
     release_clk_reset();
     @(posedge clk);
     #(0.01);
-    port_read_waiting(ADDR_LOCK_LOSSES, data);
-    $display("read of %03h raised in the first cycle after a reset of rst_n returned %08h", ADDR_LOCK_LOSSES, data);
-    if (data !== '0) error($sformatf("LOCK_LOSSES read in the first cycle after rst_n returned %08h", data));
+    port_read_waiting(first_addr, data);
+    $display("read of %03h raised in the first cycle after a reset of rst_n returned %08h", first_addr, data);
+    if (data !== '0) error($sformatf("read of %03h in the first cycle after rst_n returned %08h", first_addr, data));
+    read_expect(second_addr, '0, "after a reset of rst_n");
   endtask
 
   // Plusargs and the cases of each run
@@ -1288,7 +1308,7 @@ module cpr_tb;
     else if (test_name == "reset_clk") split_names("reset_a,reset_b");
     else if (test_name == "reset_rp") split_names("midframe");
     else if (test_name == "regport") split_names("reload");
-    else if (test_name == "midframe_restart") split_names("midframe_restart,lock_losses");
+    else if (test_name == "midframe_restart") split_names("midframe_restart,lock_losses,lock_lost");
     else split_names(test_name);
   endtask
 
@@ -1376,10 +1396,11 @@ module cpr_tb;
       if (test_name == "pilot_burst") pilot_burst_access();
       if (test_name == "reset_rp") rp_reset_sequence();
       if (test_name == "regport") regport_traffic_reads();
-      if (case_name == "lock_losses") lock_losses_rp_reset();
+      if (case_name == "lock_losses" || case_name == "lock_lost") loss_rp_reset();
 
       if (ends_whole) end_of_case();
-      if (ends_whole && case_name == "lock_losses") lock_losses_clear();
+      if (ends_whole && case_name == "lock_losses") loss_clear(ADDR_LOCK_LOSSES, ADDR_STATUS);
+      if (ends_whole && case_name == "lock_lost") loss_clear(ADDR_STATUS, ADDR_LOCK_LOSSES);
     end
 
     if (test_name == "virus") begin

@@ -66,6 +66,8 @@ module cpr_port_core (
   logic [31:0] register_value;
   logic [15:0] update_count;
   logic [15:0] lock_losses;
+  logic        status_clear;
+  logic        status_lock_lost;
 
   cpr_sync2 u_request_sync (
     .clk      (clk),
@@ -155,7 +157,7 @@ module cpr_port_core (
   always_comb begin
     case (command_addr)
       10'h200: register_value = {18'd0, plan_select, 6'd0, reload_enable, pilot_enable};
-      10'h201: register_value = {16'd0, ptr, 6'd0, anchored, locked};
+      10'h201: register_value = {16'd0, ptr, 5'd0, status_lock_lost, anchored, locked};
       10'h202: register_value = {16'd0, mismatch_count};
       10'h203: register_value = {24'd0, master};
       10'h204: register_value = {16'd0, update_count};
@@ -213,6 +215,18 @@ module cpr_port_core (
       lock_losses <= 16'd0;
     else if (lock_lost && (lock_losses != 16'hffff))
       lock_losses <= lock_losses + 16'd1;
+  end
+
+  // STATUS lock_lost, write one to clear
+  assign status_clear = (state == ACCESS) & command_we & (command_addr == 10'h201) & command_wdata[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_lock_lost <= 1'b0;
+    else if (lock_lost)
+      status_lock_lost <= 1'b1;
+    else if (status_clear)
+      status_lock_lost <= 1'b0;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-written mutants of the LOCK_LOSSES count, each run against the tests that should catch it."""
+"""Hand-written mutants of LOCK_LOSSES and of STATUS lock_lost, each run against the tests that should catch it."""
 
 import argparse
 import json
@@ -22,7 +22,7 @@ RUN_TIMEOUT_S = 120
 CORE = "rtl/top/cpr_port_core.sv"
 SEARCH = "rtl/top/cpr_pilot_search.sv"
 TOP = "rtl/top/cpr_top.sv"
-# The lock_losses case runs in the midframe_restart run, after its own case
+# The lock_losses and lock_lost cases run in the midframe_restart run, after its own case
 BOTH = ["unit", "test=midframe_restart"]
 BENCH = ["test=midframe_restart"]
 
@@ -67,6 +67,51 @@ MUTANTS = [
     ("lock_lost when pilot_enable clears the lock", SEARCH,
      "assign lock_lost = result_miss & locked & (miss_count == 2'd3);",
      "assign lock_lost = (result_miss & locked & (miss_count == 2'd3)) | (locked & !enable);", BENCH),
+
+    # STATUS lock_lost
+    ("lock_lost: clear wins over a loss", CORE,
+     "    else if (lock_lost)\n      status_lock_lost <= 1'b1;\n    else if (status_clear)\n      status_lock_lost <= 1'b0;",
+     "    else if (status_clear)\n      status_lock_lost <= 1'b0;\n    else if (lock_lost)\n      status_lock_lost <= 1'b1;",
+     BOTH),
+    ("lock_lost: cleared without bit 2", CORE,
+     "(command_addr == 10'h201) & command_wdata[2];", "(command_addr == 10'h201);", BOTH),
+    ("lock_lost: cleared by bit 0", CORE,
+     "(command_addr == 10'h201) & command_wdata[2];", "(command_addr == 10'h201) & command_wdata[0];", BOTH),
+    ("lock_lost: cleared at any address", CORE,
+     "command_we & (command_addr == 10'h201) & command_wdata[2];", "command_we & command_wdata[2];", BOTH),
+    ("lock_lost: low address byte decoded only", CORE,
+     "(command_addr == 10'h201) & command_wdata[2];", "(command_addr[7:0] == 8'h01) & command_wdata[2];", BOTH),
+    ("lock_lost: cleared by reads", CORE,
+     "(state == ACCESS) & command_we & (command_addr == 10'h201)", "(state == ACCESS) & (command_addr == 10'h201)",
+     BOTH),
+    ("lock_lost: cleared after the access cycle", CORE,
+     "assign status_clear = (state == ACCESS) & command_we", "assign status_clear = (state == DONE) & command_we",
+     BOTH),
+    ("lock_lost: never cleared", CORE,
+     "    else if (status_clear)\n      status_lock_lost <= 1'b0;", "    else if (1'b0)\n      status_lock_lost <= 1'b0;",
+     BOTH),
+    ("lock_lost: not held", CORE,
+     "    else if (status_clear)\n      status_lock_lost <= 1'b0;", "    else\n      status_lock_lost <= 1'b0;", BOTH),
+    ("lock_lost: cleared while locked", CORE,
+     "    else if (status_clear)\n      status_lock_lost <= 1'b0;",
+     "    else if (status_clear || locked)\n      status_lock_lost <= 1'b0;", BOTH),
+    ("lock_lost: not set at saturation", CORE,
+     "    else if (lock_lost)\n      status_lock_lost <= 1'b1;",
+     "    else if (lock_lost && (lock_losses != 16'hffff))\n      status_lock_lost <= 1'b1;", BOTH),
+    ("lock_lost: reset removed", CORE,
+     "    if (!rst_n)\n      status_lock_lost <= 1'b0;", "    if (1'b0)\n      status_lock_lost <= 1'b0;", BOTH),
+    ("lock_lost: cleared by pilot_enable", CORE,
+     "    if (!rst_n)\n      status_lock_lost <= 1'b0;",
+     "    if (!rst_n || !pilot_enable)\n      status_lock_lost <= 1'b0;", BOTH),
+    ("lock_lost: read at bit 3", CORE,
+     "{16'd0, ptr, 5'd0, status_lock_lost, anchored, locked}", "{16'd0, ptr, 4'd0, status_lock_lost, 1'b0, anchored, locked}",
+     BOTH),
+    ("lock_lost: read at bit 7", CORE,
+     "{16'd0, ptr, 5'd0, status_lock_lost, anchored, locked}", "{16'd0, ptr, status_lock_lost, 5'd0, anchored, locked}",
+     BOTH),
+    ("port core reset by rp_rst_n as well", TOP,
+     "u_port_core (\n    .clk            (clk),\n    .rst_n          (run_rst_n),",
+     "u_port_core (\n    .clk            (clk),\n    .rst_n          (run_rst_n & rp_rst_n),", BENCH),
 ]
 
 

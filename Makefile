@@ -26,20 +26,27 @@ SDC_HELPER_DIR = /opt/signoff
 MODE_SDC_FILES = $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc)
 
 # Routed layout that the hand-off and the checks after routing read: the
-# release's (LAYOUT=release), or the metal-only trial on it (LAYOUT=trial)
+# level's own (LAYOUT=release), or the metal-only ECO on a release
+# (LAYOUT=eco)
 LAYOUT ?= release
-TRIAL_DIR = build/$(DESIGN_NAME)_trial
-TRIAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/trial
-ifeq ($(LAYOUT),trial)
-LAYOUT_DIR = $(TRIAL_DIR)
-LAYOUT_RESULTS = $(TRIAL_RESULTS)
-LAYOUT_NAME = $(DESIGN_NAME)_trial
+-include flow/$(LEVEL)/eco.mk
+ECO_DIR = build/$(DESIGN_NAME)_eco
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+ECO_BASE_DIR = build/releases/$(ECO_BASE_RELEASE)
+ECO_BASE_BUILD = $(ECO_BASE_DIR)/build/$(DESIGN_NAME)
+ECO_BASE_RESULTS = $(ECO_BASE_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ECO_BASE_REPORTS = $(ECO_BASE_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+ifeq ($(LAYOUT),eco)
+LAYOUT_DIR = $(ECO_DIR)
+LAYOUT_RESULTS = $(ECO_RESULTS)
+LAYOUT_NAME = $(DESIGN_NAME)_eco
 else
 LAYOUT_DIR = $(BUILD_DIR)
 LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_NAME = $(DESIGN_NAME)
 endif
 LAYOUT_FINAL_DIR = $(LAYOUT_DIR)/final
+LAYOUT_FINAL_VIEWS = $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_VIEWS),$(FINAL_VIEWS))
 
 # Slow-corner Liberty, main flavor first and macros last, for synthesis and
 # for the scripts that time the layout
@@ -154,7 +161,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/trial.mk,$(wildcard flow/$(LEVEL)/*)) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/eco%,$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -390,7 +397,7 @@ $(HANDOFF_EXTRACTION) &: $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def signoff/$(LAYOUT
 .PHONY: parasitics
 parasitics: $(HANDOFF_EXTRACTION)
 
-$(HANDOFF_DIR)/manifest.txt: $(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
+$(HANDOFF_DIR)/manifest.txt: $(LAYOUT_FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
   $(filter $(HANDOFF_EXTRACTION),$(HANDOFF_SPEF_FILES)) $(wildcard $(HANDOFF_SPEF_FILES))
 	start=$$SECONDS
 	for spef in $(HANDOFF_SPEF_FILES); do
@@ -427,7 +434,7 @@ IMAGE_FROM ?= place
 IMAGE_DEF_place = $(PLACED)/$(DESIGN_NAME).def
 IMAGE_DEF_final = $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 
-image: $(if $(filter final,$(IMAGE_FROM)),$(if $(filter trial,$(LAYOUT)),$(TRIAL_FINAL_VIEWS),$(FINAL_VIEWS)),$(PLACED)/checks.txt)
+image: $(if $(filter final,$(IMAGE_FROM)),$(LAYOUT_FINAL_VIEWS),$(PLACED)/checks.txt)
 	LAYOUT_DEF=$(IMAGE_DEF_$(IMAGE_FROM)) LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(LAYOUT_DIR)/$(DESIGN_NAME)_$(IMAGE_FROM).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
@@ -568,7 +575,7 @@ reset-check:
 # the expected lengths come from the stitching listings.
 SCAN_SHIFT_DIR ?= $(LAYOUT_DIR)/scan_shift
 SCAN_SHIFT_NETLIST ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).v
-SCAN_SHIFT_LISTING ?= $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+SCAN_SHIFT_LISTING ?= $(if $(filter eco,$(LAYOUT)),$(ECO_BASE_REPORTS),$(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base)/scan_chains.txt
 ifeq ($(LEVEL),cpr_top)
 SCAN_SHIFT_PART_NETLIST ?= build/cpr_part/final/cpr_part.v
 SCAN_SHIFT_PART_LISTING ?= build/cpr_part/orfs/reports/$(PLATFORM)/cpr_part/base/scan_chains.txt
@@ -590,7 +597,7 @@ scan-shift:
 # the chip's bump array. The M9 straps are read from the top's floorplan DEF,
 # which holds the finished grid. A bump centred on the die's edge feeds the
 # straps under its half of the pad, as it does the neighbouring block's.
-BUMP_DEF ?= build/cpr_top/floorplan.def
+BUMP_DEF ?= $(if $(filter eco,$(LAYOUT)),$(ECO_BASE_BUILD),build/cpr_top)/floorplan.def
 BUMP_OFFSETS = 0 25
 BUMP_OPTIONS ?= --edge-bumps
 
@@ -661,46 +668,97 @@ ir-drop:
 
 # SLVT share of the routed netlists at each level and over the whole design,
 # against the specification's limit
-VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v build/cpr_top/final/cpr_top.v
+VT_SHARE_NETLISTS ?= build/cpr_part/final/cpr_part.v build/cpr_top$(if $(filter eco,$(LAYOUT)),_eco)/final/cpr_top.v
 
 vt-share:
 	python3 scripts/vt_share.py --limit-pct 25 $(VT_SHARE_NETLISTS)
 
-# Metal-only trial on the routed level: spare cells wired into named nets by
-# metal alone (METAL_ECO_INVERTER_PAIRS in flow/LEVEL/trial.mk), as a flow
-# variant of its own beside the release's. It starts from the release's final
-# database, and its database goes through the flow's final report and GDS
-# merge. It is a scratch change and is never released.
--include flow/$(LEVEL)/trial.mk
-TRIAL_SCRIPT = flow/common/metal_eco.tcl
-TRIAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/trial
-TRIAL_FINAL_DIR = $(TRIAL_DIR)/final
-TRIAL_FINAL_VIEWS = $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).def $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v \
-  $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).spef $(TRIAL_DIR)/final.gds
+# Metal-only ECO of the routed level: spare cells wired into the netlist by
+# the change files of flow/LEVEL/eco.mk, on the routed database of the
+# release named there, as rebuilt from its commit (make release-N). The ECO
+# is a flow variant of its own, whose database goes through the flow's final
+# report and GDS merge. ECO_ESTIMATE=1 (make eco-plan) stops before routing
+# and reports the new paths on wires estimated from the placement.
+ECO_SCRIPT = flow/common/metal_eco.tcl
+ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FINAL_VIEWS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
+  $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef $(ECO_DIR)/final.gds
+ECO_PLAN_DIR = build/$(DESIGN_NAME)_eco_plan
+ECO_INPUTS = $(ECO_SCRIPT) $(ECO_CHANGE_FILES) $(wildcard flow/$(LEVEL)/eco.mk) $(ECO_BASE_RESULTS)/6_final.odb
 
-$(TRIAL_FINAL_VIEWS) &: $(FINAL_VIEWS) $(TRIAL_SCRIPT) $(wildcard flow/$(LEVEL)/trial.mk)
-	@test -n "$(METAL_ECO_INVERTER_PAIRS)" || { echo "No metal-only edit for $(LEVEL): flow/$(LEVEL)/trial.mk"; exit 1; }
+$(ECO_BASE_RESULTS)/6_final.odb:
+	@echo "No release $(ECO_BASE_RELEASE) to build the ECO on: make release-$(ECO_BASE_RELEASE)"
+	exit 1
+
+# The flow variant's start: the release's final database and constraints
+define eco-start
+	rm -rf $(1) $(2) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)
+	mkdir -p $(1)
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(1)/6_0_release.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(1)/6_0_release.sdc
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(1)/5_route.sdc
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(1)/6_1_fill.sdc
+endef
+
+define eco-run
+	$(ORFS) FLOW_VARIANT=$(1) ECO_CHANGE_FILES='$(abspath $(ECO_CHANGE_FILES))' ECO_ESTIMATE=$(2) \
+	  RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_metal_eco run \
+	  > $(3)/metal_eco.log 2>&1 || { grep -h 'ERROR\|Error' $(3)/metal_eco.log || tail -20 $(3)/metal_eco.log; exit 1; }
+	grep -h 'FLW-0938' $(3)/metal_eco.log
+endef
+
+$(ECO_FINAL_VIEWS) &: $(ECO_INPUTS) $(PART_VIEWS) $(ADDITIONAL_GDS)
+	@test -n "$(ECO_CHANGE_FILES)" || { echo "No metal-only change for $(LEVEL): flow/$(LEVEL)/eco.mk"; exit 1; }
 	start=$$SECONDS
-	rm -rf $(TRIAL_RESULTS) $(TRIAL_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/trial $(TRIAL_DIR)
-	mkdir -p $(TRIAL_RESULTS) $(TRIAL_FINAL_DIR)
-	cp $(RESULTS)/6_final.odb $(TRIAL_RESULTS)/6_0_release.odb
-	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_0_release.sdc
-	cp $(RESULTS)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=trial METAL_ECO_INVERTER_PAIRS='$(METAL_ECO_INVERTER_PAIRS)' \
-	  RUN_SCRIPT=$(abspath $(TRIAL_SCRIPT)) RUN_LOG_NAME_STEM=6_0_metal_eco run \
-	  > $(TRIAL_DIR)/metal_eco.log 2>&1 || { grep -h 'ERROR\|Error' $(TRIAL_DIR)/metal_eco.log || tail -20 $(TRIAL_DIR)/metal_eco.log; exit 1; }
-	grep -h 'FLW-0938' $(TRIAL_DIR)/metal_eco.log
-	cat $(TRIAL_REPORTS)/metal_eco_summary.txt
-	$(ORFS) FLOW_VARIANT=trial do-6_final.sdc do-6_report do-gds
-	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).def
-	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v
-	cp $(TRIAL_RESULTS)/6_final.spef $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).spef
-	python3 scripts/gds_zero_dates.py $(TRIAL_RESULTS)/6_final.gds $(TRIAL_DIR)/final.gds
-	$(call log-time,trial)
+	$(call eco-start,$(ECO_RESULTS),$(ECO_REPORTS),eco)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_FINAL_DIR)
+	$(call eco-run,eco,,$(ECO_DIR))
+	cat $(ECO_REPORTS)/metal_eco_summary.txt
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef
+	cp $(ECO_REPORTS)/metal_eco_summary.txt $(ECO_FINAL_DIR)/
+	python3 scripts/gds_zero_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	$(call list-spares,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def,$(ECO_FINAL_DIR)/spare_cells.txt)
+	$(call report-clock,$(ECO_RESULTS)/6_final.odb,$(SDC_FILE),$(ECO_FINAL_DIR)/clock_FF.txt,FF,$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef)
+	$(call report-clock,$(ECO_RESULTS)/6_final.odb,$(SDC_FILE),$(ECO_FINAL_DIR)/clock_SS.txt,SS,$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef)
+	$(call log-time,eco)
 
-.PHONY: trial
-trial: $(TRIAL_FINAL_VIEWS)
+.PHONY: eco eco-plan eco-paths
+eco: $(ECO_FINAL_VIEWS)
+
+eco-plan: $(ECO_INPUTS)
+	@test -n "$(ECO_CHANGE_FILES)" || { echo "No metal-only change for $(LEVEL): flow/$(LEVEL)/eco.mk"; exit 1; }
+	for view in $(PART_VIEWS); do test -s $$view || { echo "No partition view $$view: make abstract LEVEL=$(LEVEL)"; exit 1; }; done
+	$(call eco-start,$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco_plan,$(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco_plan,eco_plan)
+	rm -rf $(ECO_PLAN_DIR) && mkdir -p $(ECO_PLAN_DIR)
+	$(call eco-run,eco_plan,1,$(ECO_PLAN_DIR))
+	cp $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco_plan/metal_eco_* $(ECO_PLAN_DIR)/
+	cat $(ECO_PLAN_DIR)/metal_eco_summary.txt
+	grep -h -B1 'slack' $(ECO_PLAN_DIR)/metal_eco_estimate_*.txt | grep -v '^--' | head -80
+
+# Slack of the paths through every new net of the ECO, with its length as
+# routed, in one session a mode and corner on the flow's extraction
+ECO_PATHS_DIR = $(ECO_DIR)/new_paths
+eco-paths: $(ECO_FINAL_VIEWS)
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	status=0
+	for mode in func shift; do
+	  for corner in SS FF; do
+	    libraries='$(call handoff-libs,SS)'
+	    test $$corner = SS || libraries='$(call handoff-libs,FF)'
+	    ECO_SUMMARY=$(ECO_FINAL_DIR)/metal_eco_summary.txt LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
+	      LAYOUT_SPEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef LAYOUT_SDC=constraints/$(DESIGN_NAME).$$mode.sdc \
+	      LIBERTY_FILES="$$libraries" SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	      REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.txt \
+	      $(PNR_SCRIPT) flow/common/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { grep -h 'ERROR\|Error' $(ECO_PATHS_DIR)/$${mode}_$$corner.log || tail -5 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; status=1; }
+	  done
+	done
+	cat $(ECO_PATHS_DIR)/*.txt | grep -v "^#" | sort -k1,1 -s
+	test $$status -eq 0
 
 # Hand-off views read back as chip integration reads them: the LEF against
 # the routed DEF, the mode constraints against the limits, and the timing
@@ -723,8 +781,8 @@ handoff-check:
 
 # Earlier releases, each rebuilt from its own commit in build/releases and
 # held to the GDS and hand-off manifest bytes recorded for it
-.PHONY: release-1.0 release-1.1
-release-1.0 release-1.1:
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2:
 	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/release_rebuild.sh $(patsubst release-%,%,$@)
 
 # Unit bench of the port core, which takes the lock-loss count to

@@ -235,7 +235,7 @@ handoff-check LEVEL=cpr_part``, GDS unchanged) now passes:
         nbw_* inputs        40        12.2            12.5             -0.3    -0.2        5.0
         nbw_* outputs       40        52.0            51.1             +0.9    +1.1        5.0
         out_* outputs       33        54.0            53.0             +0.9    +1.1        5.0
-   HANDOFF CHECK PASS: /work/main/build/handoff/cpr_part
+   HANDOFF CHECK PASS: build/handoff/cpr_part
 
 .. list-table:: Partition, view minus sign-off at SS (setup) and FF (hold), ps
    :header-rows: 1

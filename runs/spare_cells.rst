@@ -3,8 +3,8 @@ Spare cells and a metal-only change
 
 Release 1.2 implements both levels again from the merged sources with spare
 cell groups (specification, *Spare cells*), and tries the metal-only path on
-a scratch change before release. The runs below were made in
-``/work/main``'s build folder on the commits named, with the tools of
+a scratch change before release. The runs below were made in the
+repository's ``build/`` folder on the commits named, with the tools of
 ``tools/README.rst``.
 
 First build with spares

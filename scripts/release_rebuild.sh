@@ -4,11 +4,12 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-version=${1:?release version, 1.0 or 1.1}
+version=${1:?release version, 1.0, 1.1 or 1.2}
 cores=${NUM_CORES:-6}
 case $version in
   1.0) commit=c6d018ed89a903b25ed3630396e7b8c4f0586bba ;;
   1.1) commit=e49f20902ce79555ed0c5919fb6bf59477050d00 ;;
+  1.2) commit=c0fb0e2dbc034f333ed02eda4da10b04b01a5f7c ;;
   *) echo "No release $version"; exit 1 ;;
 esac
 record=$PWD/runs/release_$version.sha256
@@ -24,12 +25,26 @@ mkdir -p build
 make final LEVEL=cpr_part NUM_CORES=$cores
 make handoff LEVEL=cpr_part NUM_CORES=$cores
 make final LEVEL=cpr_top NUM_CORES=$cores
-if [ "$version" = 1.0 ]; then
-  make handoff LEVEL=cpr_top NUM_CORES=$cores
-else
-  make eco LEVEL=cpr_top NUM_CORES=$cores
-  make handoff LEVEL=cpr_top LAYOUT=eco NUM_CORES=$cores
-fi
+case $version in
+  1.0)
+    make handoff LEVEL=cpr_top NUM_CORES=$cores
+    ;;
+  1.1)
+    make eco LEVEL=cpr_top NUM_CORES=$cores
+    make handoff LEVEL=cpr_top LAYOUT=eco NUM_CORES=$cores
+    ;;
+  1.2)
+    # The top's hand-off SPEF is sign-off's extraction, and sign-off writes
+    # the time of its run into the header. The copy's date is emptied, as
+    # the partition's is, and the manifest written again, so that the
+    # rebuilt bytes can be compared with the record.
+    make macro-views
+    signoff run signoff/cpr_top.toml --only parasitics -j $cores --out build/signoff/cpr_top
+    make handoff LEVEL=cpr_top NUM_CORES=$cores
+    sed -i '1,20s/^\*DATE .*/*DATE ""/' build/handoff/cpr_top/cpr_top.spef
+    (cd build/handoff/cpr_top && sha256sum $(ls | grep -v '^log$\|^manifest')) > build/handoff/cpr_top/manifest.txt
+    ;;
+esac
 
 sha256sum --check "$record"
 echo "PASS release $version rebuilt from ${commit:0:7} with its recorded bytes"

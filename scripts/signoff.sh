@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Release build: both levels to GDS, the whole sign-off run of each at its
-# release bars, and the project's own checks. Every step runs, and the
-# summary counts them.
+# Release build: the partition rebuilt to GDS, the top as the metal-only ECO
+# on release 1.2, the whole sign-off run of each at its release bars, and
+# the project's own checks. Every step runs, and the summary counts them.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -44,29 +44,36 @@ same_views() {
 # Memory views for sign-off's power
 step macro_views make macro-views
 
-# Partition, then its whole run, which the top's levels check reads
+# Partition, untouched since release 1.2: its GDS must keep that release's
+# bytes. Its whole run comes before the top's, whose levels check reads it.
 step part_final make final LEVEL=cpr_part
+step part_gds_release sha256sum --check <(grep ' build/cpr_part/final.gds$' runs/release_1.2.sha256)
 step part_handoff make handoff LEVEL=cpr_part
 step part_signoff verdict signoff run signoff/cpr_part.toml -j 6 --release
 step part_handoff_check make handoff-check LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
-# Top on the partition's hand-off views; its own views take sign-off's
-# parasitics
-step top_final make final LEVEL=cpr_top
+# Top: release 1.2 rebuilt from its commit at its recorded bytes, then the
+# metal-only ECO of the 1.3 change request on its routed database, signed
+# off against the synthesized 1.3 RTL
+step release_1.2 make release-1.2
+step top_synth make synth LEVEL=cpr_top
+step top_eco make eco LEVEL=cpr_top
+step top_eco_paths make eco-paths LEVEL=cpr_top
 step top_partition_views same_views
-step top_signoff verdict signoff run signoff/cpr_top.toml -j 6 --release
-step top_handoff make handoff LEVEL=cpr_top
-step top_handoff_check make handoff-check LEVEL=cpr_top
-step top_scan_shift make scan-shift LEVEL=cpr_top
-step top_flat_timing make flat-timing LEVEL=cpr_top
-step top_ir_drop make ir-drop LEVEL=cpr_top
+step top_signoff verdict signoff run signoff/cpr_top_eco.toml -j 6 --release
+step top_handoff make handoff LEVEL=cpr_top LAYOUT=eco
+step top_handoff_check make handoff-check LEVEL=cpr_top LAYOUT=eco
+step top_scan_shift make scan-shift LEVEL=cpr_top LAYOUT=eco
+step top_flat_timing make flat-timing LEVEL=cpr_top LAYOUT=eco
+step top_ir_drop make ir-drop LEVEL=cpr_top LAYOUT=eco
 
 # Whole design
 step reset_check make reset-check
-step vt_share make vt-share
+step vt_share make vt-share LAYOUT=eco
 step port_core make port-core
+step port_core_mutants make port-core-mutants
 
 echo
 [ "$failed" -gt 0 ] && echo "failed: ${failures[*]}"

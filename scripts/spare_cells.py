@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed DEF: the list for the hand-off, and the largest
-distance from any standard-cell site to the nearest spare group."""
+"""Spare cells of a routed DEF: the list for the hand-off, with each spare
+marked free or used, and the largest distance from any standard-cell site to
+the nearest spare group."""
 
 import argparse
 import math
@@ -30,8 +31,10 @@ def read_def(path):
     units = None
     rows = []
     components = []
+    pins = {}
     section = None
     pending = ""
+    in_header = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -44,8 +47,21 @@ def read_def(path):
                 rows.append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
             elif words[0] == "COMPONENTS":
                 section = "components"
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
                 section = None
+            elif words[0] == "NETS":
+                section = "nets"
+            elif section == "nets":
+                # Connections stand in a net's first lines, ahead of its routing
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    in_header = True
+                if in_header:
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0]):
+                        if instance.startswith("spare_"):
+                            pins.setdefault(instance, {})[pin] = net
+                    if "+" in line or line.rstrip().endswith(";"):
+                        in_header = False
             elif section == "components":
                 pending += " " + line.strip()
                 if pending.rstrip().endswith(";"):
@@ -57,7 +73,32 @@ def read_def(path):
                     pending = ""
     if units is None:
         raise ValueError(f"{path}: no UNITS")
-    return units, rows, components
+    return units, rows, components, pins
+
+
+# A spare is free while a gate's output is open and its inputs are on its
+# group's tie nets, or a flop's data input is on them (its clock, scan pins
+# and output stay in the tree and the chain). The metal-only ECO takes a
+# spare by the same rule.
+OUTPUT_PINS = {"Y", "QN", "H", "L"}
+CHAIN_PINS = {"CLK", "SE", "SI"}
+
+
+def spare_state(name, master, connections):
+    group = re.match(r"(spare_\d+)_", name).group(1)
+    if master.startswith("TIE"):
+        return "tie"
+    ties = {f"{group}_low", f"{group}_high"}
+    flop = master.startswith("SDF")
+    for pin, net in connections.items():
+        if pin in OUTPUT_PINS:
+            if not flop:
+                return "used"
+        elif flop and pin in CHAIN_PINS:
+            continue
+        elif net not in ties:
+            return "used"
+    return "free"
 
 
 def main():
@@ -71,7 +112,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    units, rows, components = read_def(args.def_path)
+    units, rows, components, pins = read_def(args.def_path)
     if not rows:
         print(f"FAIL spare cells: no rows in {args.def_path}")
         return 1
@@ -88,7 +129,7 @@ def main():
             return 1
         width, height = sizes[master]
         left, bottom = x / units, y / units
-        spares.append((name, master, left, bottom, orient))
+        spares.append((name, master, left, bottom, orient, spare_state(name, master, pins.get(name, {}))))
         groups.setdefault(match.group(1), []).append((left + width / 2, bottom + height / 2))
     if not groups:
         print(f"FAIL spare cells: none in {args.def_path}")
@@ -125,15 +166,16 @@ def main():
     if args.list:
         with open(args.list, "w") as handle:
             handle.write("# Spare cells of the routed layout (written by scripts/spare_cells.py)\n")
-            handle.write("# group centre_x_um centre_y_um, then instance master x_um y_um orientation\n")
+            handle.write("# group centre_x_um centre_y_um, then instance master x_um y_um orientation state\n")
             for group in sorted(groups, key=int):
                 cx, cy = centres[group]
                 handle.write(f"group spare_{group} {cx:.3f} {cy:.3f}\n")
-                for name, master, x, y, orient in sorted(s for s in spares if s[0].startswith(f"spare_{group}_")):
-                    handle.write(f"  {name} {master} {x:.3f} {y:.3f} {orient}\n")
+                for name, master, x, y, orient, state in sorted(s for s in spares if s[0].startswith(f"spare_{group}_")):
+                    handle.write(f"  {name} {master} {x:.3f} {y:.3f} {orient} {state}\n")
 
     distance, place, group = farthest
-    text = (f"{len(groups)} groups, {len(spares)} cells; farthest of {sites} sites is {distance:.1f} um from a group"
+    used = sum(1 for spare in spares if spare[5] == "used")
+    text = (f"{len(groups)} groups, {len(spares)} cells, {used} used; farthest of {sites} sites is {distance:.1f} um from a group"
             f" (site at {place[0]:.1f}, {place[1]:.1f}, nearest spare_{group})")
     if args.reach is not None and distance > args.reach:
         print(f"FAIL spare spread: {text}, over {args.reach} um")

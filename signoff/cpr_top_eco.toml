@@ -1,22 +1,39 @@
-# Sign-off of the metal-only trial on the routed tracker top
+# Sign-off of the tracker top of release 1.3: the routed top of release 1.2
+# with the STATUS lock_lost change built from spare cells by metal alone
 # The bump feed points are generated (make bump-sources), one file for each
 # alignment of the chip's bump array; the run takes the worse one
 include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps_0.toml"]
 design = "designs/cpr_top.json"
 
-# Metal-only trial on the routed level: the start is the release's routed
-# DEF, and the change may touch wires and vias alone
+# Metal-only change: the start is release 1.2's routed DEF, rebuilt from its
+# commit (make release-1.2), and the change may touch wires and vias alone
 [frozen]
-start = "build/cpr_top/final/cpr_top.def"
+start = "build/releases/1.2/build/cpr_top/final/cpr_top.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [vars]
 part_views = "build/cpr_part/abstract"   # the partition's LEF and timing views
 
 [files]
-synth = "build/cpr_top/synth/cpr_top.v"
-def = "build/cpr_top_trial/final/cpr_top.def"
-gds = "build/cpr_top_trial/final.gds"
+synth = "build/cpr_top/synth/cpr_top.v"   # the 1.3 RTL, synthesized
+def = "build/cpr_top_eco/final/cpr_top.def"
+gds = "build/cpr_top_eco/final.gds"
 
 [[mode]]
 name = "func"

@@ -30,6 +30,17 @@ new metal masks only (*Moonwort-CPR specification*, Spare cells). The chip
 takes the new views of both levels. Each level's hand-off folder lists its
 spare cells with their masters and places (``spare_cells.txt``).
 
+Release 1.3 adds bit 2 of ``STATUS``, ``lock_lost``, which is set by every
+loss of lock and stays set until software writes a one to it (*Moonwort-CPR
+interface*, Register map). Software can then poll one bit instead of keeping
+the last ``LOCK_LOSSES`` value. The change is built into the routed 1.2 top
+with nine spare cells of one group by metal alone, so the top's base layers
+(every layer up to and including the first contact) are those of 1.2 and
+only its metal and via masks change. The partition is that of 1.2, byte for
+byte in its GDS. Its timing views and SPEF are new, because they are now
+written from sign-off's extraction (below). The pins, ports and clocks of
+both levels are unchanged.
+
 Hand-off views
 --------------
 
@@ -38,8 +49,8 @@ kept in the repository. ``make handoff LEVEL=cpr_part`` and ``LEVEL=cpr_top``
 collect each level's views in ``build/handoff/LEVEL``, with a manifest of
 their SHA-256 hashes, and ``make signoff`` runs both. The hashes of each
 release's GDS and manifests are kept in ``runs/`` (``release_1.0.sha256``
-to ``release_1.2.sha256``), and ``make release-1.0`` and
-``make release-1.1`` rebuild the earlier releases from their commits.
+to ``release_1.3.sha256``), and ``make release-1.0``, ``make release-1.1``
+and ``make release-1.2`` rebuild the earlier releases from their commits.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +81,14 @@ to ``release_1.2.sha256``), and ``make release-1.0`` and
        top SRAM macros.
    * - SPEF
      - ``cpr_top``, ``cpr_part``
-     - Extracted from the routed layout. From release 1.2 the top's SPEF and
-       its timing views carry the sign-off run's own extraction, so that
-       the chip times the block's ports as sign-off did. The partition's
-       come from the flow's extraction, which the top's flow reads.
+     - Extracted from the routed layout by sign-off's own extraction, one
+       run a level, with the header's date emptied so that the same layout
+       gives the same bytes. The timing views are written from the same
+       extraction, so that the chip times the block's ports as sign-off
+       did. The top took this from release 1.2 and the partition from
+       release 1.3, whose views moved by up to 6 ps a port against the flow's
+       extraction. The top's abstract of the partition is written from the
+       same files.
    * - SDC
      - ``cpr_top``, ``cpr_part``
      - One file per mode, ``func`` and ``shift``, written from the routed
@@ -82,8 +97,11 @@ to ``release_1.2.sha256``), and ``make release-1.0`` and
    * - spare cell list
      - ``cpr_top``, ``cpr_part``
      - ``spare_cells.txt``: each spare group's centre, then its cells with
-       master, lower-left corner in um and orientation, from the routed DEF.
-       A cell whose inputs are still on its group's tie nets is unused.
+       master, lower-left corner in um, orientation and state, from the
+       routed DEF. A cell is ``free`` while its inputs are on its group's
+       tie nets (a flop: its data input), ``used`` once a change has wired
+       it, and ``tie`` for the group's two tie cells. In release 1.3 nine
+       cells of ``spare_06`` in the top are used.
 
 Each level's views are written from its routed database. The Liberty views
 are written one corner to a session, because with several corners loaded

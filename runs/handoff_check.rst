@@ -273,8 +273,34 @@ handoff-check LEVEL=cpr_part``, GDS unchanged) now passes:
 
 The partition's hand-off now differs from the release 1.2 record in its
 views, SPEF and mode SDCs (the mode SDCs are written on sign-off's SPEF
-too), and the top's abstract will follow on the next ``make final
-LEVEL=cpr_top``, which then rebuilds the top.
+too), and the top's abstract follows, since it reads the same files. A
+``make final LEVEL=cpr_top`` from the RTL would build the top again on
+those views. Release 1.3 does not, because its top is the metal-only ECO of
+the 1.2 top, whose sign-off reads the new views.
+
+The release build of 1.3 (``3353ba0``, run record *Release builds*) gave
+the partition the figures above and the ECO'd top these, against the same
+tolerance of 5 ps:
+
+.. code-block:: text
+
+   setup SS: budgets of clk count from u_estimator.u_update.re_cos_high[7]$_SDFF_PP0_/CLK, clock arrival 333.9 ps
+     group            ports  view worst  sign-off worst  difference from      to  tolerance
+     dm_* outputs       129       285.5           285.7             -0.6    +0.1        5.0
+     eq_* inputs        130       216.0           215.7             -1.5    +0.7        5.0
+     rp_* inputs         44      4862.1          4861.5             +0.5    +0.7        5.0
+     rp_* outputs        33      4820.7          4820.5             +0.1    +0.2        5.0
+     slx_* inputs        44        88.7            88.4             +0.2    +0.3        5.0
+     slx_* outputs       44       181.1           181.5             -0.4    -0.3        5.0
+   hold FF: eq_* inputs +0.1 to +3.5, every other group within -0.2 and +0.4
+   HANDOFF CHECK PASS: build/handoff/cpr_top_eco
+
+The top's offsets of release 1.2 (+5.8 to +8.0 ps on its inputs, -7.8 to
+-7.2 on its outputs) had the partition's first cause: the outside world
+started at the mean arrival times 1.05 (326.2 ps) instead of at the
+reference register's own 333.9 ps. The check prints each distinct timer
+warning once with its count since that build, which printed 850 lines of
+the same warning on the two clocks of the top.
 
 Failing inputs
 --------------

@@ -612,8 +612,12 @@ def run_timer(command, work, environment, findings, what):
     if run.returncode != 0 or not os.path.isfile(result) or errors:
         findings.error(f"the timing run on {what} failed (exit {run.returncode}) {' '.join(errors[:1])}, see {log}")
         return None
+    # Each distinct warning once, with its count
+    warnings = {}
     for message in re.findall(r"^(?:Warning|\[WARNING).*$", log_text, re.MULTILINE):
-        findings.line(f"timer on {what}: {message}")
+        warnings[message] = warnings.get(message, 0) + 1
+    for message, count in warnings.items():
+        findings.line(f"timer on {what}: {message}" + (f" ({count} times)" if count > 1 else ""))
     slacks = {}
     far_ends = {}
     references = {}

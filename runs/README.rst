@@ -408,3 +408,62 @@ folder.
      - 0 router, 0 deck beyond stock
      - same GDS as ``16d1ca7``; top read-back PASS
      - *Release builds*
+   * - partition hand-off read-back, views from sign-off's extraction
+     - ``330f72b``
+     - cpr_part
+     - hand-off views and read-back on the release 1.2 partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: SS -0.9 to +1.4 ps, FF -0.4 to +1.3 ps of sign-off (tolerance
+       5 ps); partition GDS unchanged
+     - *Hand-off views read back as the chip reads them*
+   * - release 1.2 rebuilt from its commit
+     - ``3353ba0``
+     - cpr_part, cpr_top
+     - GDS and hand-off views, checked against its SHA-256 record
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - all four hashes equal, the top manifest's with the SPEF date emptied
+     - *Release builds*
+   * - metal-only ECO plan, lock_lost on spare group 06
+     - ``3353ba0``
+     - cpr_top
+     - edits on the 1.2 database, wires estimated from the placement
+     - +73.6 (new paths, slow)
+     - 0
+     - +33.0 (new paths, fast)
+     - n/a
+     - n/a
+     - 9 spares, 8 new nets, 19 touched
+     - *Metal-only ECO: STATUS lock_lost on the 1.2 spares*
+   * - metal-only ECO, routed, first sign-off
+     - ``3353ba0``
+     - cpr_top
+     - routed change, sign-off frozen, goals, equiv, rtl, slack
+     - +35.7 (sign-off); new paths +115.8
+     - 0
+     - +11.8 (FF); new paths +31.6
+     - 0
+     - 0 router
+     - 0 cells added, removed, moved or resized, 20 nets rerouted
+     - *Metal-only ECO: STATUS lock_lost on the 1.2 spares*
+   * - release build 1.3 from a clean checkout beside the limits
+     - ``3353ba0``
+     - cpr_part, cpr_top
+     - partition to GDS (1.2's bytes), 1.2 rebuilt, the ECO, hand-off
+       views, whole sign-off of both levels at the release bars (PASS at
+       both, lock included), every own check (23 passed, 0 failed)
+     - part +19.7, top +35.7 (sign-off); +14.8 (flat)
+     - 0
+     - part +9.0, top +11.8 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - frozen 7 of 7; IR 1.50% / 1.34% at 1.25 times; read-back PASS at
+       both levels
+     - *Release builds*

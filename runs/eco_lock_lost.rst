@@ -159,9 +159,13 @@ The ECO
 ``make eco LEVEL=cpr_top`` applies ``flow/cpr_top/eco_status_lock_lost.tcl``
 to the rebuilt 1.2 database (``flow/cpr_top/eco.mk``): 29 edits, 9 spares,
 8 new nets, 19 nets touched (the 8 new ones, the 9 existing nets above and
-the group's two tie nets, which lost inputs). The router took back the
-touched nets alone, 2 violations in the first pass and 0 after the first
-optimization pass, in about a second. The summary lists every touched net
+the group's two tie nets, which lost inputs). The router routed the
+touched nets again, 2 violations in its first pass and 0 after the first
+optimization pass, in about a second, and changed one neighbour,
+``_2246_`` (an inverter output beside ``_2192_``), at one access point: an
+M3 segment split at a via moved by 0.07 um, with a small M2 patch. Sign-off
+therefore counts 20 nets rerouted (read by comparing the NETS sections of
+the frozen check's start and final DEFs). The summary lists every touched net
 (``build/cpr_top_eco/final/metal_eco_summary.txt``), and the hand-off spare
 list marks the nine cells ``used``.
 
@@ -260,16 +264,17 @@ Traps met
 ---------
 
 - The spares are dont_touch, and the database refuses to disconnect a pin
-  of such a cell (ODB-0370): the stage clears the mark before it takes the
-  spare off its ties.
+  of such a cell: the stage clears the mark before it takes the spare off
+  its ties.
 - The rebuild of 1.2 runs sign-off's extraction for the top's hand-off, and
   that needs the memory views first (``make macro-views``), or the run
   fails with no file ``build/views/fakeregfile_32x46.lib``.
 - The 1.2 top's hand-off SPEF carried the time of its sign-off run, so its
   manifest could not be rebuilt (run record *Release builds*, Release 1.3).
 - The timer's path slack is in the library's unit (ps), not in seconds.
-- The touched nets were routed again in full, ``net3326`` (129 um) too,
-  without moving any other wire that the frozen check looks at. The held
+- The touched nets were routed again in full, ``net3326`` (129 um) too.
+  One untouched neighbour's wire changed at a pin access, which the frozen
+  check allows (wires are not frozen, only the base layers), so the held
   wires method was not needed and was not tried.
 
 Not tried: a change that needs a spare buffer on a long new net, and a

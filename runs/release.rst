@@ -2,8 +2,169 @@ Release builds
 ==============
 
 Each release records the SHA-256 of each level's GDS and hand-off manifest
-(``runs/release_1.0.sha256`` to ``runs/release_1.2.sha256``), so that a
+(``runs/release_1.0.sha256`` to ``runs/release_1.3.sha256``), so that a
 rebuild can be compared with it (``sha256sum --check``).
+
+Release 1.3
+-----------
+
+Release 1.3 is ``make signoff`` on a clean clone of commit ``3353ba0`` with
+an empty build folder, cloned beside the specification's limits so that the
+lock check applies: the partition from its sources to GDS, held to release
+1.2's bytes; release 1.2 rebuilt from its commit at its recorded bytes
+(``make release-1.2``); the synthesis of the 1.3 RTL; the metal-only ECO of
+the ``lock_lost`` change on the rebuilt 1.2 top and the new paths' report;
+the whole sign-off of the partition and then of the ECO'd top at the
+release bars; the hand-off views of both levels from sign-off's extraction;
+and every own check. It took 66 minutes on 15 cores, beside a CI run for
+its first 12 and the rebuilds of 1.0 and 1.1 for 10 more, with 23 steps
+passed and 0 failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS release 1.2 rebuilt from c0fb0e2 with its recorded bytes
+   SIGNOFF PASS cpr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   HANDOFF CHECK PASS: build/handoff/cpr_part
+   HANDOFF CHECK PASS: build/handoff/cpr_top_eco
+   PASS scan shift: 36 chains, 17704 flops, 1349 cycles at 10.0 ns
+   PASS flat timing (func shift at SS FF, 15 s)
+   23 passed, 0 failed
+
+Both levels are signed off at the release bars with the lock check. The
+ECO'd top's frozen check kept the base layers, the placement, the clock
+tree, the pins, their order, the outline and the ports of the 1.2 routed DEF
+(7 of 7, each with 0 changes), and its goals of zero cells added, removed,
+moved and resized passed, with 20 nets rerouted: the change's 19 touched
+nets and ``_2246_``, a neighbour that the router changed at one access
+point (an M3 segment split at a via moved by 0.07 um, with a small M2
+patch), as the closing notes on ECOs warn it may. Equivalence was proved
+against the synthesized 1.3 RTL, and the gate-level bench, which has the
+``lock_lost`` case, passed on the ECO'd netlist. The scan shift ran through
+all 36 chains of the ECO'd netlist, the flag's spare flop among them in
+chain 32. The GDS and hand-off manifest of each level are in
+``runs/release_1.3.sha256``. The partition's GDS is byte for byte that of
+1.2, and its manifest is new, because its views and SPEF now come from
+sign-off's extraction and the spare list gives each spare's state. A second
+build of the ECO and the top's hand-off in the working tree gave the same
+top GDS and manifest.
+
+How release 1.2 is checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 took the top's hand-off SPEF from its sign-off run as it was,
+and sign-off writes the time of its run into the header (``*DATE
+"22:01:45 Tuesday December 22, 2026"``). The recorded top manifest
+(``1f20737b...``) could therefore never be rebuilt. ``make release-1.2``
+runs sign-off's extraction for the top, builds the hand-off as commit
+``c0fb0e2`` does, empties that date line and writes the manifest again. The
+rebuilt hand-off equals the release build's file for file, the SPEF but for
+that one line, and the recorded top manifest became ``21f8e174...``. Both
+GDS files and the partition's manifest kept their recorded values. From 1.3
+every hand-off SPEF is written with an empty date, at both levels.
+
+The three earlier releases were rebuilt during this work from their
+commits (``make release-1.0``, ``release-1.1`` and ``release-1.2`` on
+``3353ba0``), and each gave every recorded hash, in 10 minutes for 1.0 and
+1.1 together and 6 for 1.2.
+
+Before and after, 1.2 against 1.3. Both columns are release builds. Figures
+are sign-off's unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (``c0fb0e2``)
+     - 1.3 (``3353ba0``)
+   * - partition setup func SS / TT / FF (ps)
+     - +19.7 / +257.0 / +320.7
+     - +19.7 / +257.0 / +320.7
+   * - partition hold func SS / TT / FF (ps)
+     - +26.3 / +14.8 / +9.0
+     - +26.3 / +14.8 / +9.0
+   * - top setup func SS / TT / FF (ps)
+     - +35.7 / +150.7 / +181.0
+     - +35.7 / +150.9 / +180.8
+   * - top hold func SS / TT / FF (ps)
+     - +27.2 / +17.1 / +11.8
+     - +27.2 / +17.1 / +11.8
+   * - top setup shift SS / TT / FF (ps)
+     - +527.1 / +603.6 / +647.8
+     - +527.1 / +603.6 / +647.8
+   * - worst new path, func setup SS / hold FF (ps, ``make eco-paths``)
+     - n/a (``core_rdata[2]/D`` +211.0 setup)
+     - +115.8 into ``core_rdata[2]/D`` / +27.3 into the next chain stage
+   * - flat func SS setup, inside / outside the partitions (ps)
+     - +14.8 / +28.9
+     - +14.8 / +28.9
+   * - flat func hold SS / FF (ps)
+     - +24.7 / +8.9
+     - +24.4 / +8.9
+   * - flat shift setup SS / FF (ps)
+     - +517.5 / +642.0
+     - +517.5 / +642.0
+   * - partitions' registers from the top's mean, flat, SS / FF (ps)
+     - -4.6 to -2.1 / -1.3 to +0.1
+     - -4.7 to -2.1 / -1.3 to 0.0
+   * - top skew of clk at SS, sign-off; port registers from the mean (ps)
+     - 59.5; 24.5
+     - 59.6; 24.6
+   * - partition skew at SS, sign-off; port registers (ps)
+     - 12.5; 6.6
+     - 12.5; 6.6
+   * - power at the virus workload, partition / top (mW)
+     - 24.8 / 113.7
+     - 24.8 / 113.7
+   * - IR at the virus power, sign-off, partition / top
+     - 0.15% / 0.94%
+     - 0.15% / 0.94%
+   * - IR at 1.25 times, top at 0 um, VDD / VSS (``make ir-drop``)
+     - 1.30% / 1.13%
+     - 1.30% / 1.13%
+   * - IR at 1.25 times, both levels, VDD / VSS
+     - 1.50% / 1.34%
+     - 1.504% / 1.337%
+   * - DRC beyond the stock rules
+     - 0 at both levels (23,710 and 191,442 stock markers)
+     - 0 at both levels (23,710 and 191,444 stock markers)
+   * - LVS
+     - clean, 0 of 34,358 and 0 of 25,035 nets open
+     - clean, 0 of 34,358 and 0 of 25,043 nets open
+   * - frozen against the 1.2 routed DEF
+     - n/a
+     - 7 of 7; cells added, removed, moved, resized 0, 0, 0, 0; 20 nets
+       rerouted
+   * - spare cells used, top / partition
+     - 0 / 0
+     - 9 of 434 (group 06) / 0 of 210
+   * - synthesized cells of the top (sign-off's files.synth)
+     - 17,251
+     - 17,275 (the 1.3 RTL; the layout's cells are 1.2's)
+   * - SLVT, partition / top / whole design
+     - 12.3% / 9.05% / 11.76%
+     - 12.3% / 9.05% / 11.76%
+   * - scan shift
+     - 36 chains, 17,704 flops
+     - 36 chains, 17,704 flops, on the ECO'd netlist
+   * - hand-off read-back, setup SS / hold FF offsets against sign-off
+     - top +5.8 to +8.0 (inputs), -7.8 to -7.2 (outputs), tolerance 14.3,
+       PASS; partition FAIL (open)
+     - top -1.5 to +0.7 / -0.2 to +3.5; partition -0.9 to +1.4 / -0.4 to
+       +1.3; tolerance 5.0, PASS at both
+   * - partition GDS / top GDS
+     - ``8c898780`` / ``410b80c8``
+     - ``8c898780`` (the same) / ``d152b9d2``
+
+The change cost the design nothing that sign-off measures: every slack of
+both levels is that of 1.2 within 0.2 ps, because the new paths have over
+80 ps of margin. Two more stock DRC markers and eight more nets come with
+the new wires. The top's read-back offsets of 1.2 had the cause that the
+partition's had: the check started the outside world at the mean clock
+arrival times 1.05, and sign-off counts from its reference register, whose
+clock lies 5 to 8 ps from that (run record *Hand-off views read back as the
+chip reads them*). With the reference's own arrival, both levels agree
+within 3.5 ps.
 
 Release 1.2
 -----------

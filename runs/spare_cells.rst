@@ -149,3 +149,26 @@ Not tried: a change that uses a spare flop or a gate on two real nets, a
 timing report of the edited enable path on its own (the worst paths of both
 levels did not move), and DRC of the trial beyond the windows that sign-off's
 deck samples.
+
+The spread check on a bad input
+-------------------------------
+
+``scripts/spare_cells.py`` was run on a copy of the routed partition DEF
+with the cells of group 10 removed (``grep -v '^    - spare_10_'``), to
+see it fail once. The script then finds the sites that group 10 served too
+far from any other group, and exits 1:
+
+.. code-block:: text
+
+   PASS spare spread: 15 groups, 210 cells, 0 used; farthest of 29368 sites is 18.6 um from a group (site at 1.6, 64.1, nearest spare_10), within 20.0 um
+   FAIL spare spread: 14 groups, 196 cells, 0 used; farthest of 29368 sites is 32.7 um from a group (site at 1.6, 94.9, nearest spare_11), over 20.0 um
+
+From release 1.3 the list also gives each spare's state, read from the
+DEF's nets by the rule that the metal-only ECO takes a spare by: ``free``
+while a gate's inputs (or a flop's data input) are on the group's tie nets
+and a gate's output is open, ``used`` otherwise, ``tie`` for the tie cells.
+On the ECO'd top it counts 9 used, all in ``spare_06``, and 0 on the 1.2 top.
+
+The metal-only trial of release 1.2 (``make trial``) became the release's
+ECO stage in 1.3 (run record *Metal-only ECO: STATUS lock_lost on the 1.2
+spares*). Its inverter-pair edits and trial configurations were removed.

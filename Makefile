@@ -24,6 +24,9 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 PLACED = $(BUILD_DIR)/place
 SDC_HELPER_DIR = /opt/signoff
 MODE_SDC_FILES = $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc)
+# The clock period that both levels' constraints source
+SDC_PERIOD_FILE = $(dir $(abspath $(SDC_FILE)))clk_period.sdc
+SDC_SOURCES = $(SDC_FILE) $(SDC_PERIOD_FILE)
 
 # Routed layout that the hand-off and the checks after routing read: the
 # level's own (LAYOUT=release), or the metal-only ECO on a release
@@ -46,6 +49,13 @@ LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_NAME = $(DESIGN_NAME)
 endif
 LAYOUT_FINAL_DIR = $(LAYOUT_DIR)/final
+
+# Sign-off configuration of the routed level: the 1.25 GHz grade's, or that
+# of the release 1.3 ECO (LAYOUT=eco), whose limits are the 1.125 GHz grade's
+GRADE = 1250
+SIGNOFF_NAME = $(if $(filter eco,$(LAYOUT)),$(LAYOUT_NAME),$(DESIGN_NAME)_$(GRADE))
+SIGNOFF_LIMITS_cpr_part = signoff/cpr_part_$(GRADE).limits.toml
+SIGNOFF_LIMITS_cpr_top = signoff/cpr_top_$(GRADE).limits.toml
 LAYOUT_FINAL_VIEWS = $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_VIEWS),$(FINAL_VIEWS))
 
 # Slow-corner Liberty, main flavor first and macros last, for synthesis and
@@ -127,7 +137,7 @@ $(PART_SPEF_final) &: $(PART_BUILD_DIR)/final/$(PART_NAME).def
 	exit 1
 
 $(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
-	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $(HANDOFF_OUTPUT_DERATE_SS) $(HANDOFF_OUTPUT_DERATE_FF) $$($(PNR_VERSION))")
+	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) $(SDC_PERIOD_FILE) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $(HANDOFF_OUTPUT_DERATE_SS) $(HANDOFF_OUTPUT_DERATE_FF) $$($(PNR_VERSION))")
 
 $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	start=$$SECONDS
@@ -148,7 +158,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 $(STAMPS)/synth.sha: FORCE $(filter %_SS.lib,$(PART_VIEWS))
-	$(call refresh-stamp,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_TOOL_FILES) $(SYNTH_LIB_FILES), \
+	$(call refresh-stamp,$(VERILOG_FILES) $(SDC_SOURCES) $(SYNTH_TOOL_FILES) $(SYNTH_LIB_FILES), \
 	  "$(DESIGN_NAME) $(VERILOG_TOP_PARAMS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(SYNTH_HIERARCHICAL) $$($(SYNTH_VERSION))")
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -161,7 +171,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/eco%,$(wildcard flow/$(LEVEL)/*)) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_SOURCES) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/eco%,$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -172,6 +182,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	rm -rf $(WORK_HOME) $(PLACED) && mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_PERIOD_FILE) $(RESULTS)/
 	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	LAYOUT_ODB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(BUILD_DIR)/floorplan.def \
@@ -383,10 +394,10 @@ HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl scr
 # Sign-off's extraction of the routed layout. The run writes its own time
 # into each SPEF header, which is emptied, so the same layout gives the same
 # bytes.
-$(HANDOFF_EXTRACTION) &: $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def signoff/$(LAYOUT_NAME).toml
+$(HANDOFF_EXTRACTION) &: $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def signoff/$(SIGNOFF_NAME).toml
 	start=$$SECONDS
 	rm -rf $(HANDOFF_EXTRACTION_DIR) && mkdir -p $(HANDOFF_EXTRACTION_DIR)
-	signoff run signoff/$(LAYOUT_NAME).toml --only parasitics -j $(NUM_CORES) --out $(HANDOFF_EXTRACTION_DIR)/run \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics -j $(NUM_CORES) --out $(HANDOFF_EXTRACTION_DIR)/run \
 	  > $(HANDOFF_EXTRACTION_DIR)/run.log 2>&1 || { tail -5 $(HANDOFF_EXTRACTION_DIR)/run.log; exit 1; }
 	tail -1 $(HANDOFF_EXTRACTION_DIR)/run.log
 	for corner in $(HANDOFF_CORNERS); do
@@ -397,7 +408,7 @@ $(HANDOFF_EXTRACTION) &: $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def signoff/$(LAYOUT
 .PHONY: parasitics
 parasitics: $(HANDOFF_EXTRACTION)
 
-$(HANDOFF_DIR)/manifest.txt: $(LAYOUT_FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILE) $(MODE_SDC_FILES) \
+$(HANDOFF_DIR)/manifest.txt: $(LAYOUT_FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_SOURCES) $(MODE_SDC_FILES) \
   $(filter $(HANDOFF_EXTRACTION),$(HANDOFF_SPEF_FILES)) $(wildcard $(HANDOFF_SPEF_FILES))
 	start=$$SECONDS
 	for spef in $(HANDOFF_SPEF_FILES); do
@@ -470,7 +481,7 @@ FLAT_LIBS_SS = $(call corner-cell-libs,SS,$(ASAP7_USE_VT)) $(FLAT_MEMORY_LIBS)
 FLAT_LIBS_FF = $(call corner-cell-libs,FF,$(ASAP7_USE_VT)) $(FLAT_MEMORY_LIBS)
 FLAT_SCRIPT = flow/common/flat_timing.tcl
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_SCRIPT) $(FLAT_TIMER_SETTINGS) \
-  $(FLAT_SDC_DIR)/$(DESIGN_NAME).sdc $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(DESIGN_NAME).$(mode).sdc) \
+  $(FLAT_SDC_DIR)/$(DESIGN_NAME).sdc $(FLAT_SDC_DIR)/clk_period.sdc $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(DESIGN_NAME).$(mode).sdc) \
   $(FLAT_LIBS_SS) $(FLAT_LIBS_FF) $(if $(filter place,$(FLAT_TOP)),$(FLAT_TOP_DEF) $(SYNTH_LEF_FILES),$(FLAT_TOP_SPEF))
 
 .PHONY: flat-timing
@@ -627,12 +638,12 @@ IR_SOLVER_EXE ?= $(shell command -v openroad)
 IR_DIR ?= $(LAYOUT_DIR)/ir
 IR_DEF ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
 IR_LEFS ?= $(SYNTH_LEF_FILES)
-IR_SIGNOFF_DIR ?= build/signoff/$(LAYOUT_NAME)
-IR_PART_SIGNOFF_DIR ?= build/signoff/cpr_part
+IR_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
+IR_PART_SIGNOFF_DIR ?= build/signoff/cpr_part_$(GRADE)
 IR_PART_RESULT ?= build/cpr_part/ir/summary.txt
 IR_POWER_ESTIMATE ?= 0
 IR_ALIGNMENTS = $(if $(filter cpr_top,$(DESIGN_NAME)),$(BUMP_OFFSETS))
-IR_LIMITS = signoff/cpr_part.limits.toml signoff/cpr_top.limits.toml
+IR_LIMITS = $(SIGNOFF_LIMITS_cpr_part) $(SIGNOFF_LIMITS_cpr_top)
 
 ir-limit-pct = $(shell python3 -c 'import sys, tomllib; \
   print(round(float(sys.argv[1]) * sum(tomllib.load(open(path, "rb"))["limits"]["ir_drop_pct"] for path in sys.argv[2:]), 4))' \
@@ -655,7 +666,7 @@ ir-drop:
 	status=0
 	IR_LEVEL=$(DESIGN_NAME) IR_DEF=$(IR_DEF) IR_LEFS='$(IR_LEFS)' IR_DIR=$(IR_DIR) IR_NETS='VDD VSS' IR_SCALE=$(IR_SCALE) \
 	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_REFERENCE_V=$(IR_REFERENCE_V) IR_MACRO_MW='$(IR_MACRO_MW)' \
-	IR_LIMIT_PCT=$(call ir-limit-pct,signoff/$(DESIGN_NAME).limits.toml) \
+	IR_LIMIT_PCT=$(call ir-limit-pct,$(SIGNOFF_LIMITS_$(DESIGN_NAME))) \
 	IR_TOTAL_LIMIT_PCT=$(call ir-limit-pct,$(IR_LIMITS)) \
 	IR_SIGNOFF_DIR=$(IR_SIGNOFF_DIR) IR_PART_SIGNOFF_DIR=$(IR_PART_SIGNOFF_DIR) IR_PART_NAME=cpr_part \
 	IR_PART_RESULT=$(IR_PART_RESULT) IR_POWER_ESTIMATE=$(IR_POWER_ESTIMATE) \
@@ -766,11 +777,11 @@ eco-paths: $(ECO_FINAL_VIEWS)
 # constraints, which the check times again port by port
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_DEF ?= $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).def
-HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)
+HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 HANDOFF_CHECK_WORK ?= build/handoff_check/$(notdir $(HANDOFF_CHECK_VIEWS))
 # The partition's port budgets stand in its sign-off configuration
-HANDOFF_CHECK_OPTIONS_cpr_top = --limits signoff/cpr_top.limits.toml
-HANDOFF_CHECK_OPTIONS_cpr_part = --limits signoff/cpr_part.limits.toml signoff/cpr_part.toml --clocks clk \
+HANDOFF_CHECK_OPTIONS_cpr_top = --limits $(SIGNOFF_LIMITS_cpr_top)
+HANDOFF_CHECK_OPTIONS_cpr_part = --limits $(SIGNOFF_LIMITS_cpr_part) signoff/cpr_part_$(GRADE).toml --clocks clk \
   --port-groups 'in_*' 'mst_*' 'cf_*' 'nbw_*' 'nbe_*' 'out_*'
 
 .PHONY: handoff-check

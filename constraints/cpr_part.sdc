@@ -11,10 +11,11 @@ if {[info exists ::sdc_mode]} {
 }
 
 # Clock
+source [file join [file dirname [info script]] clk_period.sdc]
 if {$constraint_mode eq "shift"} {
   set clk_period 10000.0
 } else {
-  set clk_period 888.8
+  set clk_period $clk_functional_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -11,10 +11,11 @@ if {[info exists ::sdc_mode]} {
 }
 
 # Main clock
+source [file join [file dirname [info script]] clk_period.sdc]
 if {$constraint_mode eq "shift"} {
   set clk_period 10000.0
 } else {
-  set clk_period 888.8
+  set clk_period $clk_functional_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -140,7 +141,7 @@ if {$constraint_mode in {func view flow}} {
 # Asynchronous resets and the register-port crossings are bounded to one
 # period of the main clock. A held command or read word then settles well
 # before the synchronized request or acknowledge that qualifies it is seen.
-set crossing_bound 888.8
+set crossing_bound $clk_functional_period
 
 # Each reset only reaches its synchronizer, which asserts asynchronously and
 # releases on its own clock

@@ -12,6 +12,10 @@ TARGETS = {
     "cpr_part": {
         "utilization_pct": 52.0,
         "utilization_tolerance_pct": 2.0,
+        # The 1.25 GHz grade keeps the outline of the 1.125 GHz grade, whose
+        # start was 52%, so its faster cells may raise the start above that.
+        # The ceiling leaves room for the tree, repair and the spares.
+        "utilization_ceiling_pct": 60.0,
         "top_layer": "M6",
         # Rows stay this far from a register file so that its pin edge can be reached
         "keep_out_um": 2.0,
@@ -468,9 +472,10 @@ def check_partition(target, settings, masters, rows, components, pins, floorplan
     used = sum(masters[master]["width"] * masters[master]["height"] for _, master, *_ in start_components)
     utilization = 100.0 * used / core_area
     low = target["utilization_pct"] - target["utilization_tolerance_pct"]
-    high = target["utilization_pct"] + target["utilization_tolerance_pct"]
+    high = target["utilization_ceiling_pct"]
     judge("utilization", low <= utilization <= high,
-          f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, target {low:g} to {high:g}%")
+          f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, "
+          f"{target['utilization_pct']:g}% planned, {low:g} to {high:g}% allowed")
 
     unlevel = []
     for outer, inner in target["level_with"]:

@@ -41,7 +41,7 @@ rm -f "$out/function.result"
   failed=0
   failures=()
   step lock signoff lock
-  step top_function signoff_step signoff run signoff/cpr_top.toml -j 4 \
+  step top_function signoff_step signoff run signoff/cpr_top_1250.toml -j 4 \
     --only lock,design,bench,mutants,coverage --out "$out/top_function"
   echo "$passed $failed ${failures[*]:-}" > "$out/function.result"
 ) &
@@ -69,16 +69,16 @@ step part_place make place LEVEL=cpr_part NUM_CORES=6
 step part_equivalence make equivalence LEVEL=cpr_part
 step part_floorplan make check-floorplan LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part SCAN_SHIFT_NETLIST=build/cpr_part/place/cpr_part.v
-step part_early signoff_step signoff run signoff/cpr_part.toml -j 4 \
+step part_early signoff_step signoff run signoff/cpr_part_1250.toml -j 4 \
   --early build/cpr_part/place/cpr_part.def --out "$out/part_early"
 
 # Top on the placed partition's views
 step top_place make place LEVEL=cpr_top NUM_CORES=6
 step top_floorplan make check-floorplan LEVEL=cpr_top
-step top_early signoff_step signoff run signoff/cpr_top.toml -j 4 \
+step top_early signoff_step signoff run signoff/cpr_top_1250.toml -j 4 \
   --early build/cpr_top/place/cpr_top.def --out "$out/top_early"
 
-step part_function signoff_step signoff run signoff/cpr_part.toml -j 4 \
+step part_function signoff_step signoff run signoff/cpr_part_1250.toml -j 4 \
   --only lock,design,bench,mutants,coverage --out "$out/part_function"
 
 wait "$function_job" "$port_core_job"

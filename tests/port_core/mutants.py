@@ -10,14 +10,19 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-DESIGN = os.path.join(ROOT, "designs", "cpr_top.json")
+DESIGN = os.path.join(ROOT, "designs", "cpr_top_1250.json")
 MACRO_MODELS = ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_256x32.sv",
                 "rtl/models/fakeregfile_32x46.sv", "rtl/models/fakeregfile_64x64.sv"]
 UNIT_FILES = ["rtl/common/cpr_sync2.sv", "rtl/common/cpr_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv",
               "rtl/top/cpr_port_core.sv"]
 UNIT_BENCH = os.path.join(ROOT, "tests", "port_core", "port_core_tb.sv")
-PERIOD_NS = "0.8888"
 RUN_TIMEOUT_S = 120
+
+
+def clock_period_ns():
+    with open(DESIGN) as handle:
+        clocks = json.load(handle)["clocks"]
+    return next(f"{clock['period_ns']:g}" for clock in clocks if clock["port"] == "clk")
 
 CORE = "rtl/top/cpr_port_core.sv"
 SEARCH = "rtl/top/cpr_pilot_search.sv"
@@ -178,7 +183,7 @@ class Tests:
         log = os.path.join(self.folder, f"{name}.log")
         if test == "unit":
             return run_binary(self.binary("unit"), [], log, "PORT CORE PASS")
-        return run_binary(self.binary("bench"), [f"+{test}", f"+period_ns={PERIOD_NS}"], log, "BENCH PASS")
+        return run_binary(self.binary("bench"), [f"+{test}", f"+period_ns={clock_period_ns()}"], log, "BENCH PASS")
 
 
 def mutate(source, folder, path, text, replacement):

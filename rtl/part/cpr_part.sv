@@ -147,10 +147,10 @@ module cpr_part #(
   );
 
   // Test grid of the block
-  logic [7:0]                  center_next;
-  logic [7:0]                  center;
-  logic [TEST_PHASES-1:0][7:0] phase_cos;
-  logic [TEST_PHASES-1:0][7:0] phase_sin;
+  logic [7:0]                       center_next;
+  logic [7:0]                       center;
+  logic [1:0][TEST_PHASES-1:0][7:0] phase_cos;
+  logic [1:0][TEST_PHASES-1:0][7:0] phase_sin;
 
   cpr_test_phases #(
     .TEST_PHASES (TEST_PHASES)
@@ -179,8 +179,8 @@ module cpr_part #(
         .clk          (clk),
         .symbol_re    (cancelled[16 * lane + 8 +: 8]),
         .symbol_im    (cancelled[16 * lane +: 8]),
-        .rotation_cos (phase_cos[phase]),
-        .rotation_sin (phase_sin[phase]),
+        .rotation_cos (phase_cos[lane][phase]),
+        .rotation_sin (phase_sin[lane][phase]),
         .rotated_re   (rotated_re),
         .rotated_im   (rotated_im)
       );

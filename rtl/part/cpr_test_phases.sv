@@ -1,15 +1,15 @@
-// Center and test-phase sine and cosine for the block, shared by both lanes
+// Center and test-phase sine and cosine for the block, one copy a lane
 module cpr_test_phases #(
   parameter int TEST_PHASES = 8
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        phase_strobe,
-  input  logic [7:0]                  center_next,
-  output logic [7:0]                  center,
-  output logic [TEST_PHASES-1:0][7:0] phase_cos,
-  output logic [TEST_PHASES-1:0][7:0] phase_sin
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                phase_strobe,
+  input  logic [7:0]                          center_next,
+  output logic [7:0]                          center,
+  output logic [1:0][TEST_PHASES-1:0][7:0]    phase_cos,
+  output logic [1:0][TEST_PHASES-1:0][7:0]    phase_sin
 );
 
   import cpr_trig_pkg::*;
@@ -34,23 +34,28 @@ module cpr_test_phases #(
 
   for (genvar phase = 0; phase < TEST_PHASES; phase++) begin : g_phase
     logic [7:0] angle;
-    logic [7:0] cos_value;
-    logic [7:0] sin_value;
 
     assign angle = center_next + test_step(4'(phase), TEST_PHASES);
 
-    always_ff @(posedge phase_clk) begin
-      if (!rst_n) begin
-        cos_value <= 8'd0;
-        sin_value <= 8'd0;
-      end else begin
-        cos_value <= cos127(angle);
-        sin_value <= sin127(angle);
-      end
-    end
+    // Each lane's rotators take their own copy of the values, which halves
+    // the fan-out of every register bit into the products
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [7:0] cos_value;
+      logic [7:0] sin_value;
 
-    assign phase_cos[phase] = cos_value;
-    assign phase_sin[phase] = sin_value;
+      always_ff @(posedge phase_clk) begin
+        if (!rst_n) begin
+          cos_value <= 8'd0;
+          sin_value <= 8'd0;
+        end else begin
+          cos_value <= cos127(angle);
+          sin_value <= sin127(angle);
+        end
+      end
+
+      assign phase_cos[lane][phase] = cos_value;
+      assign phase_sin[lane][phase] = sin_value;
+    end
   end
 
 endmodule

@@ -11,6 +11,19 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # ungated register. A hardened partition stays on the tree, which balances
 # it by the insertion delay of its timing view.
 set block [ord::get_db_block]
+
+# Spare groups keep the places of their first legalization. Each later one
+# (the tree, repair) would otherwise push a group that stands in a crowded
+# channel away from the sites it serves, past the reach.
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr spare_cells
+  }
+}
+utl::info FLW 767 "$spare_cells spare cells held at their places."
+
 set hung_masters [expr {[info exists ::env(CTS_HUNG_MACROS)] ? $::env(CTS_HUNG_MACROS) : "*"}]
 set ::macro_clock_pins {}
 set ::macro_clock_neighbors {}

@@ -792,8 +792,8 @@ handoff-check:
 
 # Earlier releases, each rebuilt from its own commit in build/releases and
 # held to the GDS and hand-off manifest bytes recorded for it
-.PHONY: release-1.0 release-1.1 release-1.2
-release-1.0 release-1.1 release-1.2:
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+release-1.0 release-1.1 release-1.2 release-1.3:
 	@env $(addprefix -u ,$(CONFIG_VARIABLES)) bash scripts/release_rebuild.sh $(patsubst release-%,%,$@)
 
 # Unit bench of the port core, which takes the lock-loss count to

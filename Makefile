@@ -286,10 +286,11 @@ endef
 CTS_DIR = $(BUILD_DIR)/cts
 CTS_STAGE_SCRIPTS = $(foreach script,$(CTS_STRUCTURE_TCL) $(CTS_BALANCE_TCL),flow/$(LEVEL)/$(notdir $(script)))
 CTS_INPUTS = $(STAMPS)/place.sha flow/common/clock_tree_start.tcl flow/common/clock_tree_finish.tcl \
+  flow/common/clock_branch_balance.tcl \
   flow/common/clock_report.tcl $(CTS_STAGE_SCRIPTS)
 
 $(STAMPS)/cts.sha: FORCE $(PLACED)/checks.txt
-	$(call refresh-stamp,$(CTS_INPUTS),"$(CTS_SKEW_LIMIT) $(CTS_BUF_LIST) $(CTS_PARTITION_AIM_PS) $$($(PNR_VERSION))")
+	$(call refresh-stamp,$(CTS_INPUTS),"$(CTS_SKEW_LIMIT) $(CTS_BUF_LIST) $(CTS_PARTITION_AIM_PS) $(CTS_BRANCH_OFFSET_PS) $(CTS_BRANCH_REACH_UM) $$($(PNR_VERSION))")
 
 $(CTS_DIR)/clock_SS.txt: $(STAMPS)/cts.sha
 	start=$$SECONDS
@@ -463,14 +464,14 @@ FLAT_TIMER_SETTINGS = $(if $(findstring $(PNR_EXE),$(FLAT_TIMER)),$(FLAT_TIMER_S
 FLAT_TOP ?= final
 FLAT_TOP_NETLIST ?= $(if $(filter final,$(FLAT_TOP)),$(LAYOUT_FINAL_DIR),$(BUILD_DIR)/$(FLAT_TOP))/$(DESIGN_NAME).v
 FLAT_TOP_DEF ?= $(PLACED)/$(DESIGN_NAME).def
-FLAT_TOP_SPEF_final = $(LAYOUT_FINAL_DIR)/$(DESIGN_NAME).spef
+FLAT_TOP_SPEF_final = $(HANDOFF_EXTRACTION_DIR)/SS.spef
 FLAT_TOP_SPEF_place = $(FLAT_DIR)/$(DESIGN_NAME).estimated.spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_SPEF_$(FLAT_TOP))
 FLAT_PARASITICS_final = extracted
 FLAT_PARASITICS_place = estimated
 FLAT_PART_NAME = cpr_part
 FLAT_PART_NETLIST ?= build/$(FLAT_PART_NAME)/final/$(FLAT_PART_NAME).v
-FLAT_PART_SPEF ?= build/$(FLAT_PART_NAME)/final/$(FLAT_PART_NAME).spef
+FLAT_PART_SPEF ?= build/$(FLAT_PART_NAME)/parasitics/SS.spef
 FLAT_PART_INSTANCES = u_part0 u_part1 u_part2 u_part3
 FLAT_SDC_DIR ?= constraints
 FLAT_MODES = func shift

@@ -266,6 +266,11 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Branches that the tree builder left off the registers' mean
+if {[info exists ::env(CTS_BRANCH_OFFSET_PS)]} {
+  source $::env(PROJECT_ROOT)/flow/common/clock_branch_balance.tcl
+}
+
 # A level's own corrections to the built tree
 if {[info exists ::env(CTS_BALANCE_TCL)]} {
   source $::env(CTS_BALANCE_TCL)

@@ -119,6 +119,13 @@ export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock_delay.tcl
 export CTS_PARTITION_AIM_PS = -5.1 -4.7
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_WIRE_LAYER = M5
+# The branches behind the nine clock gates, and single leaves, came out up
+# to 58 ps after the registers' mean on the builder's tree, which put port
+# registers 48 ps from it against a limit of 40 ps (5% of the period). Each
+# branch more than 8 ps off moves to the tree net that cancels its offset,
+# within 60 um.
+export CTS_BRANCH_OFFSET_PS = 8
+export CTS_BRANCH_REACH_UM = 60
 
 # Clock nets that drive no register or macro, the trunks of both trees and
 # the H-tree's nets, route on M6 and M7 alone. Left to choose, the router

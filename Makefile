@@ -171,7 +171,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, pins, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_SOURCES) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/eco%,$(wildcard flow/$(LEVEL)/*)) \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_SOURCES) $(LAYER_PARASITICS_FILE) $(filter-out $(CTS_STAGE_SCRIPTS) flow/$(LEVEL)/eco%,$(wildcard flow/$(LEVEL)/*)) \
   flow/common/scan_flops.tcl flow/common/write_def.tcl $(PART_VIEWS)
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST) $(PART_VIEWS)
@@ -450,8 +450,9 @@ image: $(if $(filter final,$(IMAGE_FROM)),$(LAYOUT_FINAL_VIEWS),$(PLACED)/checks
 	LAYOUT_DEF=$(IMAGE_DEF_$(IMAGE_FROM)) LEF_FILES='$(SYNTH_LEF_FILES)' IMAGE=$(LAYOUT_DIR)/$(DESIGN_NAME)_$(IMAGE_FROM).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
-# Flat timing of the top with the routed partition linked into each copy
-# and annotated with its SPEF, in one session a mode and corner, because
+# Flat timing of the top with the routed partition linked into each copy,
+# both levels annotated with sign-off's extraction (make parasitics), in one
+# session a mode and corner, because
 # corners loaded together mix their clock latencies. FLAT_TOP=place times
 # the placed top on wires estimated from its placement, and every figure of
 # such a run is marked as an estimate. The sessions run in the layout tool,

@@ -74,6 +74,14 @@ if {$constraint_mode eq "shift"} {
   set exchange_budget 578.0
 }
 
+# The flow closes the slice exchange 10 ps inside its budget. At 800 ps its
+# inputs keep 195 ps for the wire, the hold buffers and the clock's OCV, and
+# the layout tool's timer takes another register for the mean arrival than
+# sign-off's (4 ps) and reads these paths up to 13 ps better.
+if {$constraint_mode eq "flow"} {
+  set exchange_budget [expr {$exchange_budget + 10.0}]
+}
+
 # Equalizer, north edge
 set equalizer_ports [get_ports {eq_valid eq_pilot eq_data[*]}]
 set_input_delay {*}$clk_outside -max $equalizer_budget $equalizer_ports

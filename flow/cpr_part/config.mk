@@ -58,6 +58,11 @@ export PDN_TCL = $(CONFIG_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Wire parasitics of every stage's estimates, fitted to sign-off's
+# extraction of the routed levels (run record *Flow parasitics against
+# sign-off's extraction*)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/parasitics.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

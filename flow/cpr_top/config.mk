@@ -59,6 +59,11 @@ export PRE_IO_PLACEMENT_TCL = $(CONFIG_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# Wire parasitics of every stage's estimates, fitted to sign-off's
+# extraction of the routed levels (run record *Flow parasitics against
+# sign-off's extraction*)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/parasitics.tcl
+
 # Placement. The top's own cells fill a small share of the die, and their
 # density is set by the fences.
 export PLACE_DENSITY = 0.55
@@ -136,10 +141,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired to 13 ps on the flow's estimate. Sign-off read the scan
-# hops in the channels 3 ps below it on the extracted wires, and at 10 ps
-# that left 7 ps at FF.
-export HOLD_SLACK_MARGIN = 13
+# Hold is repaired to 10 ps on the flow's estimate, as in the partition.
+# Release 1.3 took 13 ps, because sign-off read the scan hops in the
+# channels 3 ps below the estimate of the platform's wire values. The
+# fitted values read hold within 0.1 ps of sign-off on the mean, and at
+# 800 ps each extra hold buffer on a slice-exchange input costs its setup
+# 21 ps at SS.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing on M2 to M7; M8 and M9 hold only the grid. The flow's repair at
 # global route also buffers every net into or over a partition or memory to

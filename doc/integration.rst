@@ -41,6 +41,16 @@ byte in its GDS. Its timing views and SPEF are new, because they are now
 written from sign-off's extraction (below). The pins, ports and clocks of
 both levels are unchanged.
 
+Release 1.4 is a 1.25 GHz grade for carriers of 40 GBd: ``clk`` runs at
+800 ps, and the function of release 1.3 is kept cycle for cycle at every
+pin, ``STATUS.lock_lost`` included. The outline, pins, pin order, layers and
+the budgets of the top's ports in picoseconds are those of release 1.3, so
+a chip takes the new views of both levels and the new clock, and nothing
+else changes. Both levels are implemented again at the new period, and the
+clock insertion delay that the adjacent blocks must match is that of the
+1.4 views (see Clocks). Release 1.3 stays the 1.125 GHz grade and is
+rebuilt from its commit by ``make release-1.3``.
+
 Hand-off views
 --------------
 
@@ -49,8 +59,8 @@ kept in the repository. ``make handoff LEVEL=cpr_part`` and ``LEVEL=cpr_top``
 collect each level's views in ``build/handoff/LEVEL``, with a manifest of
 their SHA-256 hashes, and ``make signoff`` runs both. The hashes of each
 release's GDS and manifests are kept in ``runs/`` (``release_1.0.sha256``
-to ``release_1.3.sha256``), and ``make release-1.0``, ``make release-1.1``
-and ``make release-1.2`` rebuild the earlier releases from their commits.
+to ``release_1.4.sha256``), and ``make release-1.0`` to ``make release-1.3``
+rebuild the earlier releases from their commits.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +177,7 @@ Clocks
      - Reaches
    * - ``clk``
      - north, middle
-     - 888.8 ps (1.125 GHz)
+     - 800 ps (1.25 GHz, release 1.4), 888.8 ps (1.125 GHz, release 1.3)
      - 10 ns
      - everything but the register-port front end
    * - ``rp_clk``
@@ -186,9 +196,10 @@ places every partition's registers within 10 ps of the mean of the top's
 (*Moonwort-CPR specification*, Clock distribution). The port budgets count
 from the mean clock arrival at the port registers. The chip must therefore
 clock the adjacent slice block's port registers with the same insertion
-delay as ours, which is 303 ps at SS and 176 ps at FF from the ``clk`` pin
-(release build of ``c6d018e``, clock report on extracted wires), with our
-port registers within 26 ps of that mean. The same holds for the equalizer
+delay as ours. In release 1.4 that is 309 ps at SS and 183 ps at FF from
+the ``clk`` pin, with our port registers within 25 ps of that mean
+(sign-off's clock check of the 1.4 top); in release 1.0 it was 303 and
+176 ps (release build of ``c6d018e``). The same holds for the equalizer
 and the demapper registers that face our north and south pins.
 
 Resets

@@ -7,6 +7,17 @@ master ``M``, offset ``O`` and adjustment ``J``, are defined in the
 *Moonwort-CPR specification*. A cycle number below is a pair time: cycle
 ``t`` is the cycle in which pair ``t`` sits in the top's equalizer register.
 
+Speed grades
+------------
+
+Release 1.4 is a 1.25 GHz grade of the block (``clk`` at 800 ps) and release
+1.3 the 1.125 GHz grade (888.8 ps). Everything in this document holds for
+both, cycle for cycle: the ports, pins and edges, the register map, the
+latency of 24 cycles and every outcome where requests meet. A chip moves
+from one grade to the other by taking the other grade's views and clock.
+The budgets of the top's ports stay the same in picoseconds, so the paths
+outside the block keep their timing (*Moonwort-CPR specification*, Timing).
+
 Top ports
 ---------
 
@@ -24,7 +35,7 @@ Top ports
      - 1
      -
      - north, middle
-     - main clock, 1.125 GHz
+     - main clock, 1.25 GHz (release 1.4) or 1.125 GHz (release 1.3)
    * - ``rst_n``
      - in
      - 1

@@ -2,10 +2,12 @@ Moonwort-CPR specification
 ==========================
 
 Moonwort-CPR tracks the carrier phase and cancels adjacent-carrier crosstalk
-for one time slice of a four-carrier 16QAM superchannel. Every 888.8 ps cycle
-it takes two symbols of each carrier from the equalizer and hands eight
-corrected symbols to the demapper, with no stalls and a fixed latency of 24
-cycles. It is built in ASAP7 at 1.125 GHz.
+for one time slice of a four-carrier 16QAM superchannel. Every cycle it takes
+two symbols of each carrier from the equalizer and hands eight corrected
+symbols to the demapper, with no stalls and a fixed latency of 24 cycles. It
+is built in ASAP7 in two speed grades of one function and one outline:
+1.25 GHz (800 ps, release 1.4) for carriers of 40 GBd, and 1.125 GHz
+(888.8 ps, release 1.3) for carriers of 36 GBd.
 
 The tracker follows the master-slave blind phase search of "Low-Complexity
 Blind Phase Search Algorithm for Master-Slave Carrier Under Frequency Offset
@@ -22,7 +24,10 @@ The RTL is frozen as it stands at commit ``5cbd1d2``, the last commit that
 changed it and the RTL of the release build in which both levels signed
 off. From here on an RTL
 change needs a reason from a report, a review finding or a failing test,
-and the outline (see *Outline*) is fixed.
+and the outline (see *Outline*) is fixed. The 1.25 GHz grade of release 1.4
+changes the RTL once: each lane's rotators take their own copy of the test
+phases' sine and cosine registers, which halves their fan-out (see Blind
+phase search). Every pin keeps its cycle behavior.
 
 Structure
 ---------
@@ -204,6 +209,11 @@ the block is derotated by each test phase:
 The distance width is ``W = min(15, 46 / (P/2))``: 15 bits at P = 4 and 6,
 11 bits at P = 8. The distance of a symbol of an invalid pair is 0 for every
 phase, so a gap biases no phase.
+
+The cosine and sine of each test phase are registered at the block boundary
+and held for the block. From release 1.4 each lane's rotators read a copy
+of their own, loaded with the same value in the same cycle, so that no
+register bit drives more than the products of one lane.
 
 Window and argmin
 ~~~~~~~~~~~~~~~~~
@@ -583,7 +593,7 @@ Clocks, resets and modes
      - Period
      - Reaches
    * - ``clk``
-     - 888.8 ps (1.125 GHz)
+     - 800 ps (1.25 GHz) in release 1.4, 888.8 ps (1.125 GHz) in release 1.3
      - everything but the register-port front end
    * - ``rp_clk``
      - 10 ns, asynchronous to ``clk``
@@ -636,6 +646,12 @@ own logic came to about 17,100 cells in its first synthesis, over the plan,
 mainly because the angle computation is pipelined over ten stages to finish
 between the neighbor's last word and the master load.
 
+Synthesis at the 1.25 GHz grade's 800 ps builds wider carry networks and
+faster cells on the late paths. The partition then takes 28,857 cells
+(3,846.9 um2, 3,733 flops with the lane copies of the test-phase registers)
+against 27,015 (3,673.0 um2, 3,605 flops) at 888.8 ps, and the top's own
+logic 17,053 cells.
+
 Floorplan
 ---------
 
@@ -676,6 +692,10 @@ in all. At 52% that asks for a core of 8,805 um2, so the core is 93.96 um
 square (1,740 sites by 348 rows, 8,829 um2) and the partition 96.12 um square
 with four rows of margin.
 
+The 1.25 GHz grade keeps this outline and every pin. Its synthesized cells
+and scan flops fill 54.2% of the core at the start of placement, against
+the planned 52%, which the floorplan check reports and holds under 60%.
+
 The top's outline then follows from the row of partitions. With partition
 width and height ``Pw`` = ``Ph`` = 96.12 um, channel ``C``, end margins ``E``,
 strip ``S`` and band ``B``, the die is ``W = 2E + 4Pw + 3C`` wide and
@@ -700,29 +720,42 @@ Timing
 
 Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, and
 hold at SS and FF with 8 ps. LVT is the main flavor, and SLVT stays at or
-under 25% of cells.
+under 25% of cells. The budgets of the top's ports are fixed in picoseconds,
+because the paths outside the block do not get faster with its clock, so
+the faster grade keeps less inside. The partition's ports take a share of
+the period. Both grades' budgets derive from one period in the constraints
+(``constraints/clk_period.sdc``).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Outside the block
-     - Inside the block
+     - Inside, 800 ps (1.4)
+     - Inside, 888.8 ps (1.3)
    * - equalizer input
      - 400 ps
-     - register at the pin
+     - register at the pin, 373 ps
+     - register at the pin, 462 ps
    * - demapper output
      - 360 ps
-     - register at the pin
+     - register at the pin, 413 ps
+     - register at the pin, 502 ps
    * - slice exchange, each way
      - 578 ps
-     - register at the pin, 284 ps left after uncertainty
+     - register at the pin, 195 ps
+     - register at the pin, 284 ps
    * - register port, each way
      - 5 ns
      - register at the pin
+     - register at the pin
    * - partition ports
-     - 30% of the period (267 ps)
+     - 30% of the period (240 ps and 267 ps)
      - registered on one side of the boundary
+     - registered on one side of the boundary
+
+The time inside is the period less the outside budget and the 27 ps of
+uncertainty.
 
 Port budgets count from the mean clock arrival at the port registers,
 because the chip clocks the adjacent slice block's port registers with the
@@ -904,3 +937,11 @@ Revision history
        one register in the port core, and it is built into the routed 1.2
        layout as a metal-only change with the spare cells (see Spare cells).
        Nothing changes at the pins.
+   * - 1.4
+     - A 1.25 GHz grade for carriers of 40 GBd (800 ps, two symbols per
+       carrier a cycle on the same 16 time slices), with the function of
+       release 1.3 cycle for cycle at every pin, the same outline, pins and
+       port budgets in picoseconds (see Timing). Both levels are implemented
+       again at the new period. The one RTL change copies the test phases'
+       sine and cosine registers for each lane. The 1.125 GHz grade stays
+       release 1.3, rebuilt from its commit.

@@ -467,3 +467,60 @@ folder.
      - frozen 7 of 7; IR 1.50% / 1.34% at 1.25 times; read-back PASS at
        both levels
      - *Release builds*
+   * - 1.3 layouts timed at 800 ps, no build
+     - ``98b9b86``
+     - cpr_part, cpr_top, flat
+     - routed 1.3, grade constraints, sign-off's extraction
+     - part -69.2, top -53.3; flat -74.0 inside, -59.9 outside
+     - part -12,542; top -3,000
+     - met (part +9.0, top +11.8, FF)
+     - n/a
+     - n/a
+     - 482 and 150 failing endpoints
+     - *Release 1.3 timed at the 1.25 GHz grade's clock*
+   * - synthesis and layout at 800 ps, no RTL change
+     - ``98b9b86`` and the grade's constraints
+     - cpr_part
+     - routed, sign-off slack
+     - +19.4 (sign-off); +8.3 at global route
+     - 0
+     - +7.6 (FF)
+     - 0
+     - not run
+     - 28,693 cells synthesized, 54.2% at the start
+     - *Release 1.3 timed at the 1.25 GHz grade's clock*
+   * - lane copies of the test phases, first top at 800 ps
+     - ``41219c5``
+     - cpr_part, cpr_top
+     - routed, sign-off slack, clocks, electrical
+     - part +20.5, top +2.0 (sign-off)
+     - 0
+     - part +7.5, top +10.0
+     - 0
+     - not run
+     - top: port registers 48.1 ps off the mean (40 allowed), one slew
+       over, a spare site 30.4 um from its group
+     - *Top clock tree at 800 ps: branches off the mean*
+   * - clock branches moved, judged at both corners
+     - ``5d84133``
+     - cpr_top
+     - routed, sign-off slack, clocks, electrical
+     - +3.0 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - not run
+     - clock check 16 of 16; skew 67.5 ps (flow)
+     - *Top clock tree at 800 ps: branches off the mean*
+   * - flow estimates fitted to sign-off's extraction
+     - ``824625c``
+     - cpr_part, cpr_top
+     - routed, sign-off slack, clocks, electrical
+     - part +9.4; top -1.5, then +14.8 with the slice exchange closed
+       10 ps inside in the flow
+     - 0; top -4.7 before the margin
+     - part +9.7; top +7.1
+     - 0
+     - not run
+     - top skew 45.1 ps, port registers within 26.0 ps (flow)
+     - *Flow parasitics against sign-off's extraction*

@@ -16,6 +16,23 @@ cpr_part,setup_slack_ns,0.019701
 cpr_part,synth_cells,27015
 cpr_part,timed_endpoints,15268
 cpr_part,wire_length_um,135467
+cpr_part_1250,bench_latency_cycles,24
+cpr_part_1250,bench_port_transfers_per_update,0.33
+cpr_part_1250,bench_sustained_end_ns,33344.9
+cpr_part_1250,bench_sustained_start_ns,31092.9
+cpr_part_1250,bench_symbols_per_cycle,8
+cpr_part_1250,cell_area_um2,4427.44
+cpr_part_1250,core_area_um2,8828.48
+cpr_part_1250,die_area_um2,9239.05
+cpr_part_1250,excepted_endpoints,0
+cpr_part_1250,exceptions,4
+cpr_part_1250,hold_slack_ns,0.009727
+cpr_part_1250,period_ns,0.8
+cpr_part_1250,power_mw,27.7056
+cpr_part_1250,setup_slack_ns,0.00937
+cpr_part_1250,synth_cells,28857
+cpr_part_1250,timed_endpoints,15780
+cpr_part_1250,wire_length_um,136663
 cpr_top,bench_latency_cycles,24
 cpr_top,bench_port_transfers_per_update,0.33
 cpr_top,bench_sustained_end_ns,33823.9
@@ -34,6 +51,24 @@ cpr_top,setup_slack_ns,0.035686
 cpr_top,synth_cells,17251
 cpr_top,timed_endpoints,14396
 cpr_top,wire_length_um,239689
+cpr_top_1250,bench_latency_cycles,24
+cpr_top_1250,bench_port_transfers_per_update,0.33
+cpr_top_1250,bench_sustained_end_ns,33344.9
+cpr_top_1250,bench_sustained_start_ns,31092.9
+cpr_top_1250,bench_symbols_per_cycle,8
+cpr_top_1250,cell_area_um2,3337.81
+cpr_top_1250,core_area_um2,67282.6
+cpr_top_1250,die_area_um2,68584.3
+cpr_top_1250,excepted_endpoints,396
+cpr_top_1250,exceptions,12
+cpr_top_1250,hold_slack_ns,0.00714
+cpr_top_1250,max_delays_ns,0.8
+cpr_top_1250,period_ns,0.8
+cpr_top_1250,power_mw,126.91
+cpr_top_1250,setup_slack_ns,0.014751
+cpr_top_1250,synth_cells,17058
+cpr_top_1250,timed_endpoints,14400
+cpr_top_1250,wire_length_um,240962
 cpr_top_eco,bench_latency_cycles,24
 cpr_top_eco,bench_port_transfers_per_update,0.33
 cpr_top_eco,bench_sustained_end_ns,33823.9

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Release build: the partition rebuilt to GDS, the top as the metal-only ECO
-# on release 1.2, the whole sign-off run of each at its release bars, and
-# the project's own checks. Every step runs, and the summary counts them.
+# Release build: both levels of the 1.25 GHz grade rebuilt to GDS, the whole
+# sign-off run of each at its release bars, the project's own checks, and
+# release 1.3 rebuilt from its commit. Every step runs, and the summary
+# counts them.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -44,34 +45,35 @@ same_views() {
 # Memory views for sign-off's power
 step macro_views make macro-views
 
-# Partition, untouched since release 1.2: its GDS must keep that release's
-# bytes. Its whole run comes before the top's, whose levels check reads it.
+# Partition of the 1.25 GHz grade. Its whole run comes before the top's,
+# whose levels check reads it.
 step part_final make final LEVEL=cpr_part
-step part_gds_release sha256sum --check <(grep ' build/cpr_part/final.gds$' runs/release_1.2.sha256)
 step part_handoff make handoff LEVEL=cpr_part
-step part_signoff verdict signoff run signoff/cpr_part.toml -j 6 --release
+step part_signoff verdict signoff run signoff/cpr_part_1250.toml -j 6 --release
 step part_handoff_check make handoff-check LEVEL=cpr_part
 step part_scan_shift make scan-shift LEVEL=cpr_part
 step part_ir_drop make ir-drop LEVEL=cpr_part
 
-# Top: release 1.2 rebuilt from its commit at its recorded bytes, then the
-# metal-only ECO of the 1.3 change request on its routed database, signed
-# off against the synthesized 1.3 RTL
-step release_1.2 make release-1.2
-step top_synth make synth LEVEL=cpr_top
-step top_eco make eco LEVEL=cpr_top
-step top_eco_paths make eco-paths LEVEL=cpr_top
+# Top of the 1.25 GHz grade, on the partition's hand-off views
+step top_final make final LEVEL=cpr_top
 step top_partition_views same_views
-step top_signoff verdict signoff run signoff/cpr_top_eco.toml -j 6 --release
-step top_handoff make handoff LEVEL=cpr_top LAYOUT=eco
-step top_handoff_check make handoff-check LEVEL=cpr_top LAYOUT=eco
-step top_scan_shift make scan-shift LEVEL=cpr_top LAYOUT=eco
-step top_flat_timing make flat-timing LEVEL=cpr_top LAYOUT=eco
-step top_ir_drop make ir-drop LEVEL=cpr_top LAYOUT=eco
+step top_signoff verdict signoff run signoff/cpr_top_1250.toml -j 6 --release
+step top_handoff make handoff LEVEL=cpr_top
+step top_handoff_check make handoff-check LEVEL=cpr_top
+step top_scan_shift make scan-shift LEVEL=cpr_top
+step top_flat_timing make flat-timing LEVEL=cpr_top
+step top_ir_drop make ir-drop LEVEL=cpr_top
+
+# The same GDS and hand-off bytes as the build that recorded them
+step release_bytes sha256sum --check runs/release_1.4.sha256
+
+# Release 1.3, the 1.125 GHz grade with its metal-only ECO, rebuilt from its
+# commit at its recorded bytes
+step release_1.3 make release-1.3
 
 # Whole design
 step reset_check make reset-check
-step vt_share make vt-share LAYOUT=eco
+step vt_share make vt-share
 step port_core make port-core
 step port_core_mutants make port-core-mutants
 

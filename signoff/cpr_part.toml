@@ -1,4 +1,8 @@
 # Sign-off of the carrier partition
+# The 1.125 GHz grade (release 1.3). Since release 1.4 the constraints carry
+# the 800 ps period and the partition's RTL has the lane copies of the test
+# phases, so on this checkout the file no longer judges the sources it
+# names: it serves commit 3353ba0, which make release-1.3 rebuilds.
 include = "signoff/cpr_part.limits.toml"
 design = "designs/cpr_part.json"
 

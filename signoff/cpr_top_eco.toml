@@ -1,5 +1,9 @@
 # Sign-off of the tracker top of release 1.3: the routed top of release 1.2
 # with the STATUS lock_lost change built from spare cells by metal alone
+# The 1.125 GHz grade (release 1.3). Since release 1.4 the constraints carry
+# the 800 ps period and the partition's RTL has the lane copies of the test
+# phases, so on this checkout the file no longer judges the sources it
+# names: it serves commit 3353ba0, which make release-1.3 rebuilds.
 # The bump feed points are generated (make bump-sources), one file for each
 # alignment of the chip's bump array; the run takes the worse one
 include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps_0.toml"]

@@ -44,8 +44,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of OpenROAD commands on the layout
 PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# Timer settings that the flat timing sources after its constraints
+# Timer settings that the flat timing sources after its constraints, and
+# the timing views before their model is written
 FLAT_TIMER_SETUP = tools/flat_timer.tcl
+VIEW_TIMER_SETUP = tools/view_timer.tcl
 
 # Equivalence of the placed netlist $(1) with the RTL, in the folder $(2)
 define run-equivalence

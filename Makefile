@@ -93,7 +93,7 @@ all: place
 # the corner, $(2) its Liberty files and $(3) the folder, and the exported
 # variables VIEW_* name the rest.
 define write-view
-	VIEW_CORNER=$(1) VIEW_LIB_FILES='$(2)' VIEW_OUTPUT_DERATE=$(4) \
+	VIEW_CORNER=$(1) VIEW_LIB_FILES='$(2)' VIEW_OUTPUT_DERATE=$(4) VIEW_TIMER_SETUP=$(VIEW_TIMER_SETUP) \
 	  $(PNR_SCRIPT) flow/common/write_views.tcl > $(3)/$(1).log 2>&1 \
 	  || { grep -h 'ERROR\|Error' $(3)/$(1).log || tail -5 $(3)/$(1).log; exit 1; }
 	grep -h 'FLW-080[245]' $(3)/$(1).log
@@ -137,7 +137,7 @@ $(PART_SPEF_final) &: $(PART_BUILD_DIR)/final/$(PART_NAME).def
 	exit 1
 
 $(PART_BUILD_DIR)/stamps/abstract.sha: FORCE $(PART_READY_$(PART_SOURCE))
-	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) $(SDC_PERIOD_FILE) flow/common/write_views.tcl $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $(HANDOFF_OUTPUT_DERATE_SS) $(HANDOFF_OUTPUT_DERATE_FF) $$($(PNR_VERSION))")
+	$(call refresh-stamp,$(PART_DB) $(PART_SPEF) $(PART_SDC) $(SDC_PERIOD_FILE) flow/common/write_views.tcl $(VIEW_TIMER_SETUP) $(PART_LIBS_SS) $(PART_LIBS_FF) $(PART_LIBS_TT),"$(PART_SOURCE) $(HANDOFF_OUTPUT_DERATE_SS) $(HANDOFF_OUTPUT_DERATE_FF) $$($(PNR_VERSION))")
 
 $(PART_VIEWS) &: $(PART_BUILD_DIR)/stamps/abstract.sha
 	start=$$SECONDS
@@ -390,7 +390,7 @@ HANDOFF_EXTRACTION = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_EXTRACTION_DI
 HANDOFF_SPEF_DIR ?= $(HANDOFF_EXTRACTION_DIR)
 HANDOFF_SPEF_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
 handoff-libs = $(call corner-cell-libs,$(1),$(ASAP7_USE_VT)) $(subst _SS.lib,_$(1).lib,$(ADDITIONAL_LIBS))
-HANDOFF_SCRIPTS = flow/common/write_views.tcl flow/common/write_mode_sdc.tcl scripts/spare_cells.py
+HANDOFF_SCRIPTS = flow/common/write_views.tcl $(VIEW_TIMER_SETUP) flow/common/write_mode_sdc.tcl scripts/spare_cells.py
 
 # Sign-off's extraction of the routed layout. The run writes its own time
 # into each SPEF header, which is emptied, so the same layout gives the same

@@ -51,6 +51,12 @@ if {$::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Timer settings of the tool that runs this script, so that the view reads
+# delays as sign-off does
+if {[info exists ::env(VIEW_TIMER_SETUP)] && $::env(VIEW_TIMER_SETUP) ne ""} {
+  source $::env(VIEW_TIMER_SETUP)
+}
+
 # Outputs driven by a tie cell, such as scan_out while the chains are open
 set constant_outputs {}
 foreach port [get_ports -quiet * -filter "direction == output"] {

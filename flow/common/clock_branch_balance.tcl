@@ -8,6 +8,13 @@
 # cancels the offset. A branch is a clock gate fed by the ungated tree, or a
 # leaf buffer of that tree. Nets within CTS_BRANCH_REACH_UM of the branch's
 # input are tried, so that the new wire stays short.
+#
+# The aim of a move is only foreseen: the branch's input slew and the load
+# that it adds to its new net change the delays of every branch on that
+# driver, and a weak clock gate that takes several leaves slows all of them.
+# So each move is timed again before it stays, and taken back unless the
+# branch came nearer the mean and the registers behind the tree's root
+# spread no wider about it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,6 +26,8 @@ set ::branch_reach [expr {$::env(CTS_BRANCH_REACH_UM) * $dbu}]
 # Delay of the new wire per micron, as the estimate on the clock layer gives
 # it for a short branch input
 set ::branch_wire_ps_per_um 0.05
+# Moves timed for one branch, best foreseen first
+set ::branch_tries 3
 set ::branch_late_derate 1.05
 set ::branch_early_derate 0.95
 
@@ -88,6 +97,19 @@ proc registers_behind {net} {
     set front $next
   }
   return $found
+}
+
+# Root-mean-square distance of registers from the mean, the worse corner
+proc spread {iterms mean} {
+  lassign $mean mean_slow mean_fast
+  set slow 0.0
+  set fast 0.0
+  foreach iterm $iterms {
+    lassign [arrival $iterm] late early
+    set slow [expr {$slow + ($late - $mean_slow) ** 2}]
+    set fast [expr {$fast + ($early - $mean_fast) ** 2}]
+  }
+  expr {sqrt(max($slow, $fast) / [llength $iterms])}
 }
 
 proc mean_arrival {iterms} {
@@ -172,6 +194,7 @@ proc nearest_load {net x y} {
 set ::moved_branches {}
 
 proc balance_tree {root mean} {
+  set root_sinks [registers_behind $root]
   set offset_limit $::branch_offset_limit
   set reach $::branch_reach
   set wire_ps_per_um $::branch_wire_ps_per_um
@@ -194,8 +217,7 @@ proc balance_tree {root mean} {
     set target_slow [expr {$input_slow - $offset_slow}]
     set target_fast [expr {$input_fast - $offset_fast}]
     lassign [centre [$input getBBox]] x y
-    set best ""
-    set best_error $offset
+    set candidates {}
     foreach net $nets {
       if {$net eq $feed} continue
       set nearest [nearest_load $net $x $y]
@@ -205,18 +227,42 @@ proc balance_tree {root mean} {
       lassign $time time_slow time_fast
       set wire [expr {$wire_ps_per_um * $distance / $dbu}]
       set error [expr {max(abs($time_slow + $wire - $target_slow), abs($time_fast + $wire - $target_fast))}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
+      if {$error < $offset - 2.0} {
+        lappend candidates [list $error $net]
       }
     }
-    if {$best eq "" || $best_error >= $offset - 2.0} continue
-    $input disconnect
-    $input connect $best
+
+    # The nets that foresee the smallest error are timed in turn
+    set before [spread $root_sinks $mean]
+    set kept ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $::branch_tries-1] {
+      lassign $candidate error net
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      lassign [mean_arrival $sinks] new_slow new_fast
+      set new_offset [expr {max(abs($new_slow - $mean_slow), abs($new_fast - $mean_fast))}]
+      set after [spread $root_sinks $mean]
+      if {$new_offset < $offset - 2.0 && $after <= $before} {
+        set kept [list $net $error $new_offset $before $after]
+        break
+      }
+      $input disconnect
+      $input connect $feed
+    }
+    if {$kept eq ""} {
+      if {[llength $candidates] > 0} {
+        estimate_parasitics -placement
+        utl::info FLW 770 [format "%s: %+.1f ps (slow) and %+.1f ps (fast) from the mean, left on %s: no move of %d timed brought it nearer without a wider spread." \
+          [$branch getName] $offset_slow $offset_fast [$feed getName] [llength [lrange $candidates 0 $::branch_tries-1]]]
+      }
+      continue
+    }
+    lassign $kept best error new_offset before after
     dict set ::moved_branches [$branch getName] 1
     incr moved
-    utl::info FLW 768 [format "%s: %+.1f ps (slow) and %+.1f ps (fast) from the mean, moved from %s to %s (%.1f ps off by the estimate)." \
-      [$branch getName] $offset_slow $offset_fast [$feed getName] [$best getName] $best_error]
+    utl::info FLW 768 [format "%s: %+.1f ps (slow) and %+.1f ps (fast) from the mean, moved from %s to %s (foreseen %.1f, timed %.1f ps off; spread %.1f to %.1f ps)." \
+      [$branch getName] $offset_slow $offset_fast [$feed getName] [$best getName] $error $new_offset $before $after]
   }
   return $moved
 }

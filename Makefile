@@ -813,6 +813,21 @@ port-core:
 port-core-mutants:
 	python3 tests/port_core/mutants.py --out $(PORT_CORE_DIR)/mutants --threads $(NUM_CORES)
 
+# Unit benches of the partition's distance and history memory, and the
+# mutants that the partition's sign-off left alive against the top-level bench
+PART_UNITS_DIR ?= build/part_units
+PART_UNITS_FILES = rtl/part/cpr_part_pkg.sv rtl/part/cpr_distance.sv rtl/models/fakeregfile_32x46.sv \
+  rtl/part/cpr_history_ram.sv tests/part_units/part_units_tb.sv
+
+.PHONY: part-units part-units-mutants
+part-units:
+	$(call run-simulation,$(PART_UNITS_FILES),$(PART_UNITS_DIR)/unit,part_units_tb,1)
+	tail -2 $(PART_UNITS_DIR)/unit/sim.log
+	grep -qx 'PART UNITS PASS' $(PART_UNITS_DIR)/unit/sim.log
+
+part-units-mutants:
+	python3 tests/part_units/mutants.py --out $(PART_UNITS_DIR)/mutants --threads $(NUM_CORES)
+
 # Picture of one spare group of the routed level, flops in one colour and
 # gates and ties in another (SPARE_IMAGE_AREA in um)
 SPARE_IMAGE_AREA ?= 45 45.5 54 50.5

@@ -48,7 +48,7 @@ rm -f "$out/function.result"
 function_job=$!
 
 # The port core's unit bench, which takes the lock-loss count to
-# saturation, and the mutants of that count
+# saturation, the partition's unit benches, and the mutants of both
 rm -f "$out/port_core.result"
 (
   passed=0
@@ -56,6 +56,8 @@ rm -f "$out/port_core.result"
   failures=()
   step port_core make port-core
   step port_core_mutants make port-core-mutants NUM_CORES=4
+  step part_units make part-units
+  step part_units_mutants make part-units-mutants NUM_CORES=4
   echo "$passed $failed ${failures[*]:-}" > "$out/port_core.result"
 ) &
 port_core_job=$!

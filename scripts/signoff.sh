@@ -76,6 +76,8 @@ step reset_check make reset-check
 step vt_share make vt-share
 step port_core make port-core
 step port_core_mutants make port-core-mutants
+step part_units make part-units
+step part_units_mutants make part-units-mutants
 
 echo
 [ "$failed" -gt 0 ] && echo "failed: ${failures[*]}"

@@ -524,3 +524,27 @@ folder.
      - not run
      - top skew 45.1 ps, port registers within 26.0 ps (flow)
      - *Flow parasitics against sign-off's extraction*
+   * - partition views with gate inputs of one signal timed one by one
+     - ``2759f4c``
+     - cpr_part
+     - hand-off views and read-back on the routed partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - read-back PASS: -0.5 to +1.8 ps of sign-off (``out_data`` was
+       -12.4 ps); partition GDS unchanged
+     - *Hand-off views read back as the chip reads them*
+   * - clock branch moves timed again before they stay
+     - ``944010e``
+     - cpr_top
+     - routed, whole sign-off with the record (PASS, 29 checks)
+     - +15.0 (sign-off); +9.4 flat inside, +15.2 outside
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - skew 46.1 ps (66.6 before on the same placement), port registers
+       within 21.7 ps; 23,235 cells
+     - *Top clock tree at 800 ps: branches off the mean*

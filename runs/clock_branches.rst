@@ -124,10 +124,79 @@ Sign-off's figures of the release build are in the release record. The
 script moves branches between nets of the tree and adds no cell; the new
 wires are routed with the rest of the tree.
 
+Moves that missed their aim
+---------------------------
+
+Sign-off of the recorded 1.4 build (sources of ``21b80db``) read the
+register skew at 71.0 ps, above the 59.6 ps of release 1.3. The pilot
+window's hold registers were the latest (355 ps against a mean of 309 ps at
+SS) and the demapper strip the earliest (284 ps). The top built again with
+the partition's corrected views (commit ``2759f4c``) read 66.6 ps in the same
+way.
+
+We timed every register's clock arrival on that build three ways: the
+balance's own estimate on the tree stage's database, the clock report's
+estimate on M5, and the flow's extraction of the routed top. The three
+agreed within a few picoseconds on each leaf (the hold leaves +16, +16 and
++20 ps from the mean), so the estimate was not at fault. The moves were.
+The log of the tree stage shows the chain:
+
+.. code-block:: text
+
+   u_estimator.u_window.u_gate_hold.u_icg: -11.0 ps (slow) and -9.2 ps (fast) from the mean,
+     moved from clknet_leaf_2_clk to clknet_leaf_1_clk (3.0 ps off by the estimate).
+   clkbuf_leaf_0_u_estimator_u_window__0139_: +24.7 ps (slow) and +9.3 ps (fast) from the mean,
+     moved from clknet_2_0__f_u_estimator_u_window__0139_ to clknet_0_u_estimator_u_window__0139_
+   ... the same for its other six leaves
+
+The gate landed some 30 ps later than aimed, because the leaf net that it
+joined has a slow edge and the gate's delay follows its input slew. The
+gated pass then found all seven leaves behind it late and hung each of
+them on the gate's own net, which an ICGx1 drives, so the gate slowed and
+the whole branch stayed 17 to 22 ps late. Three leaves of the master
+phase's gate were moved the same way and left its fourth leaf 53 ps late.
+
+The balance now times each move again on the placement estimate before it
+keeps it. Up to three target nets are tried, best foreseen first, and a
+move stays only if its branch comes at least 2 ps nearer the mean and the
+root-mean-square distance from the mean of the registers behind the tree's
+root (the clock port, or the gate) does not grow. A move that fails is
+taken back. On the same placement 9 branches moved instead of 43, and the
+pilot window's gate stayed where the tree builder put it (FLW-0770, "no
+move of 2 timed brought it nearer without a wider spread").
+
+.. list-table:: Top tree at SS (the same placement, ``2759f4c`` against ``944010e``)
+   :header-rows: 1
+
+   * - Balance
+     - Skew, tree stage estimate (ps)
+     - Skew, flow's extraction (ps)
+     - Skew, sign-off (ps)
+     - Port registers, sign-off (ps)
+     - Setup SS / hold FF, sign-off (ps)
+   * - moves foreseen
+     - 73.7
+     - 68.5
+     - 66.6
+     - 19.9
+     - +8.3 / +7.2
+   * - moves timed again
+     - 36.7
+     - 46.0
+     - 46.1
+     - 21.7
+     - +15.0 / +8.9
+
+The sign-off figures come from ``signoff run signoff/cpr_top_1250.toml
+--only slack,clocks`` on each build, and the new build's whole run is in
+the release record. The same top built with 4 and with 6 threads gave the
+same GDS.
+
 Not checked
 -----------
 
-The moves are judged on the placement estimate. Each move adds load to its
-new net, which the script does not foresee, so a branch can land a few
-picoseconds off its aim. The partition's tree (12.5 ps of skew) is left to
-the tree builder.
+The latest registers in sign-off are now the master phase's
+(``u_estimator.u_update.mst_phase``, 321 ps against a mean of 298 ps at SS),
+which the balance's estimate put within 8 ps of the mean, so it did not try
+them. The earliest are a spare group's two flops (275 ps). The partition's
+tree (11.3 ps of skew) is left to the tree builder.

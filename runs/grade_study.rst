@@ -801,6 +801,9 @@ it on the layout before the next.
        the flow's constraints
      - slice exchange inputs
      - top +14.8 / +7.1 ps
+   * - clock: each branch move timed again before it stays (H5)
+     - the top's register skew, the pilot window and master phase branches
+     - top +15.0 / +8.9 ps, skew 46.1 ps (71.0 before)
 
 No further RTL change was needed: the carry-save products, the tap and
 center copies and the parallel table of the unwrap in the table above stay

@@ -343,6 +343,44 @@ each view's use (``VIEW_OUTPUT_DERATE`` in ``flow/common/write_views.tcl``,
 1.05 for SS and 0.95 for FF, TT nominal), and the top's abstract of the
 partition is written the same way.
 
+The partition's views at 800 ps
+-------------------------------
+
+At 800 ps the partition's read-back failed on four outputs alone: the SS
+view gave ``out_data[5]``, ``[11]``, ``[21]`` and ``[27]`` 12.1 to 12.4 ps
+less slack than sign-off's layout (216.4 against 228.5 ps for
+``out_data[11]``), and every other port was within 1.6 ps. These four are
+the top bit of each lane's residual. In sign-off their worst path starts at
+``valid_stage[23]``, whose inverted output (``INVx1``, fanout 13) feeds two
+inputs of the ``AO32x1`` ahead of the output buffer:
+
+.. code-block:: text
+
+   174.02 ^ valid_stage[23]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   288.22 ^ valid_stage[23]$_SDFF_PP0_/QN
+   368.25 v _32517_/Y (INVx1_ASAP7_75t_L)
+   427.56 v _32527_/Y (AO32x1_ASAP7_75t_L)
+   475.94 v output552/Y (BUFx2_ASAP7_75t_L)
+   228.46   slack (MET)
+
+The SS view's Liberty marks exactly these four pins ``behind_joint_inputs``.
+The layout tool, which writes the views, times the inputs of a gate that
+carry one signal as switching together, and OpenSTA, which sign-off runs,
+times them one by one. The flat timing had met the same difference before
+(``tools/README.rst``). Written with the tool's timer set to one by one,
+the views read the four outputs within 0.5 ps of sign-off, and the hold of
+``mst_*`` at FF moved from -2.5 to -0.2 ps:
+
+.. code-block:: text
+
+   setup SS:  out_* outputs   33   228.3   228.5   -0.5   -0.1   5.0
+   hold FF:   mst_* inputs    17    15.8    15.9   -0.2   +0.6   5.0
+   HANDOFF CHECK PASS: build/handoff/cpr_part
+
+The partition's layout is unchanged. The top reads the new views, so it
+was built again (commit ``944010e``, with the clock branch balance of that
+commit).
+
 Not checked
 -----------
 
@@ -367,5 +405,3 @@ Not checked
   (``g_final[1].u_rotator.re_cos[2]``) than sign-off's session does, since
   the layout tool picks it from its own arrivals. Its budgets are checked,
   its reference is not.
-- The top with the new comparison, and the top's abstract written from the
-  partition's sign-off extraction, have not been run.

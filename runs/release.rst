@@ -10,38 +10,45 @@ Release 1.4
 
 Release 1.4 is the 1.25 GHz grade: ``clk`` at 800 ps, the function of
 release 1.3 cycle for cycle, its outline, pins and port budgets in
-picoseconds. Both grade configurations ran whole in the working tree of the
-commit that records their figures (``signoff run
-signoff/cpr_part_1250.toml -j 6 --record``, then the top's), with the lock
-check, beside the project's own checks:
+picoseconds. Both grade configurations ran whole in the working tree with
+``--record``, the partition's on the sources of ``21b80db`` and the top's on
+those of ``5db885c`` (the partition's layout and sign-off inputs did not
+change between them), with the lock check, beside the project's own checks:
 
 .. code-block:: text
 
    SIGNOFF PASS cpr_part_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cpr_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   HANDOFF CHECK PASS: build/handoff/cpr_part
    HANDOFF CHECK PASS: build/handoff/cpr_top
-   HANDOFF CHECK FAIL: build/handoff/cpr_part  (four out_data ports, see below)
    PASS scan shift: 36 chains, 18217 flops, 1349 cycles at 10.0 ns
-   PASS flat timing (func shift at SS FF, 22 s)
+   PASS flat timing (func shift at SS FF, 43 s)
    PASS IR drop of cpr_top
    PASS SLVT at most 25% of cells at every level given
 
 The release build, ``make signoff`` on a clean clone from an empty build
-folder, has not run for 1.4, so the grade is not yet signed off by the
-project's rule; ``signoff/pending`` lists it. Two partition builds, one in
-the working tree with 8 threads and one on a clean clone with 6, gave the
-same GDS (``bca27b56...``); the top was built once from that partition.
-``runs/release_1.4.sha256`` holds the GDS and
-hand-off manifests of both levels from the working tree, which the release
-build checks. Release 1.3 was rebuilt from its commit by the new
-``make release-1.3`` at its four recorded hashes (11.5 minutes on six
-cores, release 1.2 rebuilt inside it at its own).
+folder, has not run on these sources, so the grade is not yet signed off
+by the project's rule; ``signoff/pending`` lists it. A release build of the
+earlier commit ``eb940b2`` on a clean clone with 8 threads rebuilt both
+levels at the GDS bytes that the working tree had built with 6, and passed
+every step up to the rebuild of release 1.3 but the partition's read-back,
+which the views of ``2759f4c`` fixed (run record *Hand-off views read back
+as the chip reads them*). The top of ``944010e`` gave the same GDS from 4
+and from 6 threads. ``runs/release_1.4.sha256`` holds the GDS and hand-off
+manifests of both levels from the working tree, which the release build
+checks. Release 1.3 was rebuilt from its commit by ``make release-1.3`` at
+its four recorded hashes (11.5 minutes on six cores, release 1.2 rebuilt
+inside it at its own).
 
-The partition's hand-off read-back misses on four outputs: the view reads
-``out_data[5]``, ``[11]``, ``[21]`` and ``[27]`` 12.1 to 12.4 ps less slack
-at SS than sign-off's timing of the layout, against a tolerance of 5 ps.
-The view is the pessimistic side, every other port is within 1.6 ps, and
-the cause is not traced.
+Two changes came after the first record of 1.4 (sources of ``21b80db``,
+whose top read setup +14.8 ps and hold +7.1 ps, a register skew of 71.0 ps
+and port registers within 25.1 ps). The partition's views are written with
+gate inputs of one signal timed one by one, as sign-off times them, so the
+four ``out_data`` ports that read 12.1 to 12.4 ps pessimistic now read
+within 0.5 ps. The top's clock branch balance times each move again
+before it keeps it (*Top clock tree at 800 ps: branches off the mean*),
+which took the top's register skew to 46.1 ps. The top was built again for
+both. The table holds the later figures.
 
 .. list-table:: 1.3 against 1.4 (sign-off figures unless marked)
    :header-rows: 1
@@ -60,27 +67,27 @@ the cause is not traced.
      - +19.7 / +320.7
      - +9.4 / +293.2
      - +35.7 / +180.8
-     - +14.8 / +102.6
+     - +15.0 / +96.9
    * - hold func SS / FF (ps)
      - +26.3 / +9.0
      - +25.7 / +9.7
      - +27.2 / +11.8
-     - +19.8 / +7.1
+     - +25.7 / +8.9
    * - setup shift SS (ps)
      - +6,509
      - +6,562
      - +527.1
-     - +337.3
+     - +378.7
    * - flat timing, setup SS inside / outside, hold FF (ps)
      - \-
      - \-
      - +14.8 / +28.9, +8.9
-     - +9.4 / +14.7, +9.3
+     - +9.4 / +15.2, +9.1
    * - clock skew, port registers, latency (ps)
      - 12.5, 6.6, 155
      - 11.3, 5.9, 160
      - 59.6, 24.6, 311
-     - 71.0, 25.1, 309
+     - 46.1, 21.7, 298
    * - latency (cycles)
      - 24
      - 24
@@ -90,22 +97,22 @@ the cause is not traced.
      - 24.8
      - 27.7
      - 113.7
-     - 126.9
+     - 126.8
    * - IR at 1.25 times, VDD / VSS (% of 0.63 V, ``make ir-drop``)
      - 0.20 / 0.21
      - 0.246 / 0.251
      - 1.30 / 1.13; both 1.50 / 1.34
-     - 1.452 / 1.257; both 1.698 / 1.507
+     - 1.453 / 1.257; both 1.699 / 1.507
    * - SLVT share (``make vt-share``)
      - 12.28%
      - 18.59%
      - 9.05%
-     - 18.52%
+     - 17.63%
    * - cells synthesized, cell area (um2)
      - 27,015, 4,223.7
      - 28,857, 4,427.4
      - 17,275, 3,210.5
-     - 17,058, 3,337.8
+     - 17,058, 3,256.7
    * - utilization at the start of placement
      - 51.9%
      - 54.2%

@@ -774,6 +774,17 @@ the top's own registers and the two memories, and an H-tree of our own takes
 the tree builder because its balance of four large sinks moved by some
 30 ps from one build to the next.
 
+The tree builder balances the branch behind a clock gate as one sink, which
+left whole gated branches 20 to 60 ps off the registers' mean. Once the tree
+is built, each gate and each leaf buffer whose registers lie more than 8 ps
+from the mean at SS or FF is moved to the net of the tree, within 60 um,
+that best cancels its offset. A move is timed again and kept only if its
+branch comes nearer the mean and the registers spread no wider about it,
+because a weak gate that takes more load slows every leaf behind it. At
+800 ps sign-off reads the top's register skew as 46.1 ps, with the port
+registers within 21.7 ps of the mean (run record *Release builds*,
+Release 1.4).
+
 Each level of the H-tree has one cell type and one wire length. The root
 (BUFx16f) stands at the top of the middle channel, halfway between the clock
 pins of ``u_part1`` and ``u_part2``. A repeater (BUFx12f) at each quarter

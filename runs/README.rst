@@ -548,3 +548,17 @@ folder.
      - skew 46.1 ps (66.6 before on the same placement), port registers
        within 21.7 ps; 23,235 cells
      - *Top clock tree at 800 ps: branches off the mean*
+   * - release build 1.4 from a clean checkout beside the limits
+     - ``1a7b190``
+     - cpr_part, cpr_top
+     - both levels to GDS, hand-off views, whole sign-off of both at the
+       release bars (PASS, 29 and 30 checks, lock and record included),
+       every own check, release 1.3 rebuilt (23 passed, 0 failed)
+     - part +9.4, top +15.0 (sign-off); +9.4 (flat)
+     - 0
+     - part +9.7, top +8.9 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - GDS and manifests as ``runs/release_1.4.sha256``; IR 1.699% /
+       1.507% at 1.25 times; read-back PASS at both levels
+     - *Release builds*

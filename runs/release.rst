@@ -10,35 +10,35 @@ Release 1.4
 
 Release 1.4 is the 1.25 GHz grade: ``clk`` at 800 ps, the function of
 release 1.3 cycle for cycle, its outline, pins and port budgets in
-picoseconds. Both grade configurations ran whole in the working tree with
-``--record``, the partition's on the sources of ``21b80db`` and the top's on
-those of ``5db885c`` (the partition's layout and sign-off inputs did not
-change between them), with the lock check, beside the project's own checks:
+picoseconds. It is ``make signoff`` on a clean clone of commit ``1a7b190``
+with an empty build folder and home, on 8 threads, in 65 minutes:
 
 .. code-block:: text
 
-   SIGNOFF PASS cpr_part_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS cpr_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   HANDOFF CHECK PASS: build/handoff/cpr_part
-   HANDOFF CHECK PASS: build/handoff/cpr_top
-   PASS scan shift: 36 chains, 18217 flops, 1349 cycles at 10.0 ns
-   PASS flat timing (func shift at SS FF, 43 s)
-   PASS IR drop of cpr_top
-   PASS SLVT at most 25% of cells at every level given
+   PASS  part_signoff  (730 s)       SIGNOFF PASS cpr_part_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  part_handoff_check  (63 s)  HANDOFF CHECK PASS: /work/rel14b/build/handoff/cpr_part
+   PASS  top_signoff  (1595 s)       SIGNOFF PASS cpr_top_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  top_handoff_check  (48 s)   HANDOFF CHECK PASS: /work/rel14b/build/handoff/cpr_top
+   PASS  top_scan_shift  (1 s)       PASS scan shift: 36 chains, 18217 flops, 1349 cycles at 10.0 ns
+   PASS  top_flat_timing  (21 s)     PASS flat timing (func shift at SS FF, 21 s)
+   PASS  top_ir_drop  (159 s)        both levels VDD ... 1.699% of 0.63 V, limit 3.00% PASS
+   PASS  release_bytes  (0 s)
+   PASS  release_1.3  (438 s)        PASS release 1.3 rebuilt from 3353ba0 with its recorded bytes
+   PASS  part_units_mutants  (22 s)  1 of 4 mutants killed, each as listed
 
-The release build, ``make signoff`` on a clean clone from an empty build
-folder, has not run on these sources, so the grade is not yet signed off
-by the project's rule; ``signoff/pending`` lists it. A release build of the
-earlier commit ``eb940b2`` on a clean clone with 8 threads rebuilt both
-levels at the GDS bytes that the working tree had built with 6, and passed
-every step up to the rebuild of release 1.3 but the partition's read-back,
-which the views of ``2759f4c`` fixed (run record *Hand-off views read back
-as the chip reads them*). The top of ``944010e`` gave the same GDS from 4
-and from 6 threads. ``runs/release_1.4.sha256`` holds the GDS and hand-off
-manifests of both levels from the working tree, which the release build
-checks. Release 1.3 was rebuilt from its commit by ``make release-1.3`` at
-its four recorded hashes (11.5 minutes on six cores, release 1.2 rebuilt
-inside it at its own).
+   23 passed, 0 failed
+
+Each sign-off run's record check held its figures to those that the
+working-tree runs wrote to ``runs/signoff.csv`` (19 and 20 items), the
+partition's on the sources of ``21b80db`` and the top's on those of
+``5db885c`` (the partition's layout and sign-off inputs did not change
+between them). The clean clone rebuilt both levels at the GDS and hand-off
+manifest bytes of ``runs/release_1.4.sha256``, which the working tree had
+built with 6 threads. Every figure of the table below came out the same in
+both. Before it, a release build of the earlier commit ``eb940b2`` on a clean
+clone had passed every step but the partition's read-back, up to the port
+core's unit bench, where it was stopped, and the top of ``944010e`` gave the
+same GDS from 4 and from 6 threads.
 
 Two changes came after the first record of 1.4 (sources of ``21b80db``,
 whose top read setup +14.8 ps and hold +7.1 ps, a register skew of 71.0 ps

@@ -582,6 +582,9 @@ three of 15 bits at P = 6 (45 of 46 bits), four of 11 bits at P = 8, and two
 of 15 at P = 4. An elaboration check holds ``P/2 x W`` to 46 bits. All
 memories are clocked by ``clk`` on both ports and sit behind wrappers, each
 with its own behavioral model. Valid bits never pass through a memory.
+A history memory is written in every cycle and read 14 and 15 words behind
+the word written in the same cycle, so the window never reads the address
+being written, and nothing depends on what a memory returns in that case.
 
 Clocks, resets and modes
 ------------------------

@@ -151,8 +151,8 @@ if {$constraint_mode in {func view flow}} {
 # before the synchronized request or acknowledge that qualifies it is seen.
 set crossing_bound $clk_functional_period
 
-# Each reset only reaches its synchronizer, which asserts asynchronously and
-# releases on its own clock
+# Each reset reaches only its synchronizers, one on each clock that it resets,
+# which assert asynchronously and release on their own clock
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 # A release near a clock edge can only upset the first stage, and the second
 # stage resolves it, so removal is not checked

@@ -67,7 +67,7 @@ reason = "the top's own chains 32 to 35 are stitched after placement, and the RT
 scheme = "reset"
 from = ["rst_n", "rp_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer on every clock that it reaches: rst_n on clk, rp_rst_n on rp_clk for the port's front end and on clk for the port core's handshake registers"
 
 # Scan inputs in functional mode. The constraints time their setup in shift
 # mode alone, so the functional mode takes them as asynchronous.
@@ -87,15 +87,15 @@ reason = "the request level passes a two-flop synchronizer into the clk side of 
 [[crossing]]
 scheme = "qualified"
 from = ["u_port_front.request_we", "u_port_front.request_addr", "u_port_front.request_wdata"]
-reason = "the command is held while the request is high and is taken through a clock gate opened by the synchronized request"
+reason = "the requester holds the command from the request until rp_ack rises, and the core takes it once for each request, at the synchronized request's rise, through a clock gate opened by that rise"
 
 # Register port, clk to rp_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_port_core.core_ack"]
-reason = "the acknowledge level passes a two-flop synchronizer back to rp_clk"
+reason = "the acknowledge is a level, raised only while the synchronized request is high and held until it falls, and passes a two-flop synchronizer back to rp_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_port_core.core_rdata"]
-reason = "the read data is held until the next request and is taken only while the synchronized acknowledge is high"
+reason = "the read data is loaded no later than the acknowledge rises and held until the next command is taken, and the front end takes it only while the synchronized acknowledge is high"

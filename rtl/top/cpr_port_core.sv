@@ -1,14 +1,15 @@
 // Register port, clk side
 //
-// The request level from the front end passes a two-flop synchronizer. On its
-// rise we take the held command, perform the access in the first free cycle of
-// the addressed store and raise the acknowledge until the request falls. Read
-// data stays put until the next command, so the front end can take it while
-// its copy of the acknowledge is high. A coefficient write reads the 64-bit
-// row and writes it back merged in the next cycle.
+// The request level from the front end passes a two-flop synchronizer, and on
+// its rise we take the held command. The access is performed in the first free
+// cycle of the addressed store while the clk domain is out of reset, and the
+// acknowledge then stays high until the request falls. The handshake registers
+// are reset by the port reset alone and the configuration registers by rst_n
+// alone, so a reset of rst_n neither repeats nor drops a transfer.
 module cpr_port_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        test_enable,
   input  logic [4:0]  slot,
   input  logic        request,
@@ -61,6 +62,8 @@ module cpr_port_core (
   logic        to_pilot;
   logic        to_coef;
   logic        coef_free;
+  logic        access_open;
+  logic        register_access;
   logic        control_write;
   logic        control_clk;
   logic [31:0] register_value;
@@ -69,26 +72,29 @@ module cpr_port_core (
   logic        status_clear;
   logic        status_lock_lost;
 
+  // Handshake, reset by the port reset
   cpr_sync2 u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (port_rst_n),
     .async_in (request),
     .sync_out (request_sync)
   );
 
-  // Command, held by the front end while the request is high
+  // Command, held by the requester until the acknowledge. The state leaves IDLE
+  // at the synchronized request's rise and comes back only after it falls, so
+  // the command is taken once per request.
   assign command_take = (state == IDLE) & request_sync;
 
   cpr_clock_gate u_gate_command (
     .clk          (clk),
     .enable       (command_take),
-    .reset_active (!rst_n),
+    .reset_active (!port_rst_n),
     .test_enable  (test_enable),
     .gated_clk    (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       command_we <= 1'b0;
       command_addr <= 10'd0;
       command_wdata <= 32'd0;
@@ -105,12 +111,19 @@ module cpr_port_core (
   assign to_coef = command_addr[9:8] == 2'b01;
   assign coef_free = command_we ? (slot > 5'd2) : (slot != 5'd1) && (slot != 5'd2);
 
-  assign pilot_go = (state == ACCESS) & to_pilot & !pilot_busy;
+  // No access while the clk domain is in reset, and none once the request
+  // has fallen
+  assign access_open = (state == ACCESS) & request_sync & rst_n;
+  assign register_access = access_open & !to_pilot & !to_coef;
+
+  assign pilot_go = access_open & to_pilot & !pilot_busy;
   assign pilot_we = command_we;
   assign pilot_addr = command_addr[7:0];
   assign pilot_wdata = command_wdata;
 
-  assign coef_read = (state == ACCESS) & to_coef & coef_free;
+  // A coefficient write reads the 64-bit row and writes it back merged in the
+  // next cycle. The write-back follows its read even if rst_n falls between.
+  assign coef_read = access_open & to_coef & coef_free;
   assign coef_write = state == WRITE_BACK;
   assign coef_row = command_addr[7:1];
   assign coef_row_data = command_addr[0] ? {command_wdata, coef_rdata[31:0]} : {coef_rdata[63:32], command_wdata};
@@ -123,15 +136,14 @@ module cpr_port_core (
           state_next = ACCESS;
       end
       ACCESS: begin
-        if (to_pilot) begin
-          if (pilot_go)
-            state_next = command_we ? DONE : READ_BACK;
-        end else if (to_coef) begin
-          if (coef_read)
-            state_next = command_we ? WRITE_BACK : READ_BACK;
-        end else begin
+        if (!request_sync)
+          state_next = IDLE;
+        else if (pilot_go)
+          state_next = command_we ? DONE : READ_BACK;
+        else if (coef_read)
+          state_next = command_we ? WRITE_BACK : READ_BACK;
+        else if (register_access)
           state_next = DONE;
-        end
       end
       READ_BACK: state_next = DONE;
       WRITE_BACK: state_next = DONE;
@@ -143,13 +155,14 @@ module cpr_port_core (
     endcase
   end
 
+  // The acknowledge is a level, high only with the request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       state <= IDLE;
       core_ack <= 1'b0;
     end else begin
       state <= state_next;
-      core_ack <= state_next == DONE;
+      core_ack <= (state_next == DONE) & request_sync;
     end
   end
 
@@ -168,9 +181,9 @@ module cpr_port_core (
 
   // Read data, cleared when a command is taken
   always_ff @(posedge clk) begin
-    if (!rst_n || command_take)
+    if (!port_rst_n || command_take)
       core_rdata <= 32'd0;
-    else if ((state == ACCESS) && !to_pilot && !to_coef && !command_we)
+    else if (register_access && !command_we)
       core_rdata <= register_value;
     else if ((state == READ_BACK) && to_pilot)
       core_rdata <= pilot_rdata;
@@ -179,7 +192,7 @@ module cpr_port_core (
   end
 
   // CONTROL
-  assign control_write = (state == ACCESS) & command_we & (command_addr == 10'h200);
+  assign control_write = register_access & command_we & (command_addr == 10'h200);
 
   cpr_clock_gate u_gate_control (
     .clk          (clk),
@@ -218,7 +231,7 @@ module cpr_port_core (
   end
 
   // STATUS lock_lost, write one to clear
-  assign status_clear = (state == ACCESS) & command_we & (command_addr == 10'h201) & command_wdata[2];
+  assign status_clear = register_access & command_we & (command_addr == 10'h201) & command_wdata[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n)

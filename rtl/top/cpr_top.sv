@@ -29,6 +29,8 @@ module cpr_top (
   logic         eq_rst_n;
   logic         run_rst_n;
   logic [3:0]   part_rst_n;
+  logic         port_sync_rst_n;
+  logic         port_rst_n;
   logic [4:0]   slot;
 
   logic         pair_valid;
@@ -96,6 +98,19 @@ module cpr_top (
     .run_rst_n  (run_rst_n),
     .part_rst_n (part_rst_n)
   );
+
+  // The register port's handshake on clk is reset by rp_rst_n alone. The
+  // synchronizer asserts at any phase of clk, so its output is registered
+  // once more and every handshake flop takes the reset at the same edge.
+  cpr_reset_sync u_port_reset (
+    .clk         (clk),
+    .async_rst_n (rp_rst_n),
+    .sync_rst_n  (port_sync_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= port_sync_rst_n;
+  end
 
   always_ff @(posedge clk) begin
     if (!run_rst_n)
@@ -332,6 +347,7 @@ module cpr_top (
   cpr_port_core u_port_core (
     .clk            (clk),
     .rst_n          (run_rst_n),
+    .port_rst_n     (port_rst_n),
     .test_enable    (scan_en),
     .slot           (slot),
     .request        (request),

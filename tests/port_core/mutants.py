@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-written mutants of LOCK_LOSSES and of STATUS lock_lost, each run against the tests that should catch it."""
+"""Hand-written mutants of the port core's handshake against both resets, of LOCK_LOSSES and of STATUS
+lock_lost, each run against the tests that should catch it."""
 
 import argparse
 import json
@@ -30,8 +31,10 @@ TOP = "rtl/top/cpr_top.sv"
 # The lock_losses and lock_lost cases run in the midframe_restart run, after its own case
 BOTH = ["unit", "test=midframe_restart"]
 BENCH = ["test=midframe_restart"]
+UNIT = ["unit"]
 
-# name, file, text, replacement, tests
+# name, file, text, replacement, tests. A mutant of several edits gives tuples
+# of texts and of their replacements.
 MUTANTS = [
     ("count never", CORE,
      "lock_losses <= lock_losses + 16'd1;", "lock_losses <= lock_losses;", BOTH),
@@ -87,10 +90,10 @@ MUTANTS = [
     ("lock_lost: low address byte decoded only", CORE,
      "(command_addr == 10'h201) & command_wdata[2];", "(command_addr[7:0] == 8'h01) & command_wdata[2];", BOTH),
     ("lock_lost: cleared by reads", CORE,
-     "(state == ACCESS) & command_we & (command_addr == 10'h201)", "(state == ACCESS) & (command_addr == 10'h201)",
+     "register_access & command_we & (command_addr == 10'h201)", "register_access & (command_addr == 10'h201)",
      BOTH),
     ("lock_lost: cleared after the access cycle", CORE,
-     "assign status_clear = (state == ACCESS) & command_we", "assign status_clear = (state == DONE) & command_we",
+     "assign status_clear = register_access & command_we", "assign status_clear = (state == DONE) & command_we",
      BOTH),
     ("lock_lost: never cleared", CORE,
      "    else if (status_clear)\n      status_lock_lost <= 1'b0;", "    else if (1'b0)\n      status_lock_lost <= 1'b0;",
@@ -117,6 +120,58 @@ MUTANTS = [
     ("port core reset by rp_rst_n as well", TOP,
      "u_port_core (\n    .clk            (clk),\n    .rst_n          (run_rst_n),",
      "u_port_core (\n    .clk            (clk),\n    .rst_n          (run_rst_n & rp_rst_n),", BENCH),
+
+    # Handshake against rst_n and the port reset
+    ("no abandon in ACCESS", CORE,
+     "        if (!request_sync)\n          state_next = IDLE;\n        else if (pilot_go)",
+     "        if (1'b0)\n          state_next = IDLE;\n        else if (pilot_go)", UNIT),
+    ("access not held during rst_n", CORE,
+     "assign access_open = (state == ACCESS) & request_sync & rst_n;",
+     "assign access_open = (state == ACCESS) & request_sync;", UNIT),
+    ("access not held for the request", CORE,
+     "assign access_open = (state == ACCESS) & request_sync & rst_n;",
+     "assign access_open = (state == ACCESS) & rst_n;", UNIT),
+    ("pilot access not held during rst_n", CORE,
+     "assign pilot_go = access_open & to_pilot & !pilot_busy;",
+     "assign pilot_go = (state == ACCESS) & request_sync & to_pilot & !pilot_busy;", UNIT),
+    ("coefficient access not held during rst_n", CORE,
+     "assign coef_read = access_open & to_coef & coef_free;",
+     "assign coef_read = (state == ACCESS) & request_sync & to_coef & coef_free;", UNIT),
+    ("register access not held during rst_n", CORE,
+     "assign register_access = access_open & !to_pilot & !to_coef;",
+     "assign register_access = (state == ACCESS) & request_sync & !to_pilot & !to_coef;", UNIT),
+    ("write-back dropped during rst_n", CORE,
+     "assign coef_write = state == WRITE_BACK;", "assign coef_write = (state == WRITE_BACK) & rst_n;", UNIT),
+    ("DONE left with the request high", CORE,
+     "      DONE: begin\n        if (!request_sync)", "      DONE: begin\n        if (1'b1)", UNIT),
+    ("acknowledge without the request", CORE,
+     "core_ack <= (state_next == DONE) & request_sync;", "core_ack <= state_next == DONE;", UNIT),
+    ("transfer state reset by rst_n", CORE,
+     "    if (!port_rst_n) begin\n      state <= IDLE;", "    if (!rst_n) begin\n      state <= IDLE;", UNIT),
+    ("transfer state reset by rst_n as well", CORE,
+     "    if (!port_rst_n) begin\n      state <= IDLE;", "    if (!port_rst_n || !rst_n) begin\n      state <= IDLE;",
+     UNIT),
+    ("request synchronizer reset by rst_n as well", CORE,
+     "    .rst_n    (port_rst_n),", "    .rst_n    (port_rst_n & rst_n),", UNIT),
+    ("command registers reset by rst_n as well", CORE,
+     ("    .reset_active (!port_rst_n),", "    if (!port_rst_n) begin\n      command_we <= 1'b0;"),
+     ("    .reset_active (!port_rst_n | !rst_n),", "    if (!port_rst_n || !rst_n) begin\n      command_we <= 1'b0;"),
+     UNIT),
+    ("read data reset by rst_n as well", CORE,
+     "    if (!port_rst_n || command_take)", "    if (!port_rst_n || !rst_n || command_take)", UNIT),
+    ("CONTROL reset by the port reset as well", CORE,
+     ("    .reset_active (!rst_n),", "    if (!rst_n) begin\n      pilot_enable <= 1'b0;"),
+     ("    .reset_active (!rst_n | !port_rst_n),", "    if (!rst_n || !port_rst_n) begin\n      pilot_enable <= 1'b0;"),
+     UNIT),
+    ("UPDATES reset by the port reset as well", CORE,
+     "    if (!rst_n)\n      update_count <= 16'd0;", "    if (!rst_n || !port_rst_n)\n      update_count <= 16'd0;", UNIT),
+    ("LOCK_LOSSES reset by the port reset as well", CORE,
+     "    if (!rst_n)\n      lock_losses <= 16'd0;", "    if (!rst_n || !port_rst_n)\n      lock_losses <= 16'd0;", UNIT),
+    ("lock_lost reset by the port reset as well", CORE,
+     "    if (!rst_n)\n      status_lock_lost <= 1'b0;",
+     "    if (!rst_n || !port_rst_n)\n      status_lock_lost <= 1'b0;", UNIT),
+    ("port core's port reset from rst_n", TOP,
+     ".port_rst_n     (port_rst_n),", ".port_rst_n     (run_rst_n),", ["test=reset_clk"]),
 ]
 
 
@@ -195,10 +250,13 @@ def mutate(source, folder, path, text, replacement):
     target = os.path.join(copy, path)
     with open(target) as handle:
         content = handle.read()
-    if content.count(text) != 1:
-        raise RuntimeError(f"{path}: the text to mutate occurs {content.count(text)} times, not once: {text!r}")
+    texts, replacements = (text, replacement) if isinstance(text, tuple) else ((text,), (replacement,))
+    for old, new in zip(texts, replacements):
+        if content.count(old) != 1:
+            raise RuntimeError(f"{path}: the text to mutate occurs {content.count(old)} times, not once: {old!r}")
+        content = content.replace(old, new)
     with open(target, "w") as handle:
-        handle.write(content.replace(text, replacement))
+        handle.write(content)
     return copy
 
 

@@ -158,6 +158,9 @@ class CprModel:
             raise ValueError(f"test phases must be 4, 6 or 8, not {phases}")
         self.phases = phases
         self.steps = [2 * k - (phases - 1) for k in range(phases)]
+        # the outer test phases move the center two units further, so that the
+        # center gains on a ramp at the limit
+        self.moves = [s + 2 * (s > 0) - 2 * (s < 0) if abs(s) == phases - 1 else s for s in self.steps]
         self.width = min(15, 46 // (phases // 2))
         self.pilot_store = [None] * 256
         self.coef_store = [None] * 256
@@ -188,6 +191,7 @@ class _Run:
     def __init__(self, model, stream, writes, tail, exact_writes=()):
         self.model = model
         self.steps = model.steps
+        self.moves = model.moves
         self.phases = model.phases
         self.dist_max = (1 << model.width) - 1
         self.length = len(stream)
@@ -497,9 +501,12 @@ class _Run:
             return
         self.updates = (self.updates + 1) & 0xFFFF
 
-        centers = [(self.master[window] + self.offset[window][c]) & 255 for c in range(CARRIERS)]
+        # The lock test takes each pilot phase against the center it was
+        # measured under, and a restart places the center on it, so it is taken
+        # against the center of the block in which the adjustment is applied.
         angles = [angle8(*state["sum"][c]) for c in range(CARRIERS)]
-        errors = [signed8(angles[c] - centers[c]) for c in range(CARRIERS)]
+        measured = [signed8(angles[c] - self.master[window] - self.offset[window][c]) for c in range(CARRIERS)]
+        errors = [signed8(angles[c] - self.master[window + 1] - self.offset[window + 1][c]) for c in range(CARRIERS)]
         adjust = [0] * CARRIERS
         if not self.anchored:
             master = angles[0]
@@ -513,8 +520,8 @@ class _Run:
                 im += nim
             master = angle8(re, im)
             for c in range(CARRIERS):
-                quadrant = (errors[c] + 32) // 64
-                rest = errors[c] - 64 * quadrant
+                quadrant = (measured[c] + 32) // 64
+                rest = measured[c] - 64 * quadrant
                 adjust[c] = (64 * quadrant if abs(rest) <= 16 else errors[c]) & 255
 
         # window was measured before the previous adjustment took effect, in either mode
@@ -527,6 +534,7 @@ class _Run:
 
     def _end_block(self, block):
         steps = [0] * CARRIERS
+        moves = [0] * CARRIERS
         first = BLOCK * block + DECIDING_PAIR - 8
         last = BLOCK * block + DECIDING_PAIR + 8
         ok = all(self.valid[first:last + 1])
@@ -537,15 +545,18 @@ class _Run:
                 for d in self.dist[c][n - 16:n + 17]:
                     for k in range(self.phases):
                         scores[k] += d[k]
-                steps[c] = self.steps[_argmin(scores)]
+                index = _argmin(scores)
+                steps[c] = self.steps[index]
+                moves[c] = self.moves[index]
         self.step[block] = steps
         self.step_valid[block] = ok
 
         master, adjust = self.master_set.pop(block + 1, (self.master[block], [0] * CARRIERS))
         self.master[block + 1] = master
         self.adjust[block] = adjust
+        # a carrier that takes an adjustment takes no step in that block
         self.offset[block + 1] = [
-            (self.offset[block][c] + steps[c] + self.master[block] - master + adjust[c]) & 255
+            (self.offset[block][c] + (0 if adjust[c] else moves[c]) + self.master[block] - master + adjust[c]) & 255
             for c in range(CARRIERS)
         ]
 

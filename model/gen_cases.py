@@ -6,10 +6,10 @@ import os
 import random
 import sys
 
-from channel import Traffic, Trajectory, decision_errors, random_pilot_store
+from channel import Traffic, Trajectory, decision_errors, phase_error, random_pilot_store
 from cpr_model import (ADDR_CONTROL, ADDR_FRAME_MISMATCH, ADDR_LOCK_LOSSES, ADDR_MASTER, ADDR_STATUS,
-                       ADDR_UPDATES, BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, STATUS_LOCK_LOST, CprModel,
-                       ModelError, slx_word)
+                       ADDR_UPDATES, BLOCK, CARRIERS, PILOT_LATENCY, SLX_LAST, SLX_SEND, STATUS_LOCK_LOST,
+                       UPDATE_POSITION, CprModel, ModelError, slx_word)
 
 GENERATOR = "model/gen_cases.py"
 PILOT_SEED = 1
@@ -385,6 +385,8 @@ def case_ramps(phases, store):
 
 
 QUADRANT_STEP = 800
+# a common phase step that the master follows, since it follows nothing else here
+COMMON_STEP = (1500, 6.0)
 
 
 def quadrant_traffic(case, gap):
@@ -394,9 +396,10 @@ def quadrant_traffic(case, gap):
         traffic.set_invalid(BLOCK * gap + 10, BLOCK * gap + 42)
     traffic.pilots_every(64, START, case.length - 2 * TAIL, entry=0, phase=11)
     change = QUADRANT_STEP
-    traffic.phase = [Trajectory(0.0), Trajectory(128.0),
-                     Trajectory(0.0, [(change, 1.0, 0.0), (change + 60 * BLOCK, 0.0, 0.0)]),
-                     Trajectory(128.0, [(change, 0.0, -68.0)])]
+    pair, jump = COMMON_STEP
+    traffic.phase = [Trajectory(0.0, [(pair, 0.0, jump)]), Trajectory(128.0, [(pair, 0.0, jump)]),
+                     Trajectory(0.0, [(change, 1.0, 0.0), (pair, 1.0, jump), (change + 60 * BLOCK, 0.0, 0.0)]),
+                     Trajectory(128.0, [(change, 0.0, -68.0), (pair, 0.0, jump)])]
     traffic.noise = 1.0
     return traffic
 
@@ -567,6 +570,91 @@ def case_lock_lost(phases, store):
     return case
 
 
+ACQUIRE_SEED = 1401
+ACQUIRE_SEGMENTS = 4
+ACQUIRE_TRACK = 20
+ACQUIRE_GAP = 5
+ACQUIRE_PILOTS = (2, 5, 8, 11)
+
+
+def case_acquisition(phases, store, seed=ACQUIRE_SEED):
+    limit = phases - 1
+    case = Case("acquisition", f"acquisitions at ramps of +-{limit} units/block, from reset and after the "
+                "search is stopped over a gap and started again", 0, seed=seed)
+    period = ACQUIRE_TRACK + ACQUIRE_GAP
+    first = START // BLOCK
+    case.enables = [first + period * k for k in range(ACQUIRE_SEGMENTS)]
+    length = BLOCK * (case.enables[-1] + ACQUIRE_TRACK + 2) + TAIL
+    case.traffic = traffic = Traffic(length, seed)
+    rng = random.Random(seed + 1)
+
+    # each carrier starts at a random phase and jumps to another one in every gap, where the
+    # loop stands still, so that every acquisition meets the loop as it leaves its start
+    changes = [[(0, limit if c % 2 == 0 else -limit, 0.0)] for c in range(CARRIERS)]
+    starts = [rng.uniform(0.0, 256.0) for _ in range(CARRIERS)]
+    for enable in case.enables:
+        traffic.set_valid(BLOCK * enable, BLOCK * (enable + ACQUIRE_TRACK + 2))
+        entry = 0
+        for block in range(enable, enable + ACQUIRE_TRACK):
+            for pair in ACQUIRE_PILOTS:
+                traffic.pilot[BLOCK * block + pair] = entry
+                entry += 1
+        if enable > first:
+            for c in range(CARRIERS):
+                changes[c].append((BLOCK * enable - BLOCK // 2, changes[c][0][1], rng.uniform(0.0, 256.0)))
+    traffic.phase = [Trajectory(starts[c], changes[c]) for c in range(CARRIERS)]
+
+    # plan 0 holds zero taps, and the search is stopped in the block after the last pilots, so
+    # that their window forms its update with the search stopped
+    case.preload = pilot_preload(store) + [(coef_addr(0, c), 0) for c in range(CARRIERS)]
+    case.control = [(ADDR_CONTROL, control(0, reload=True))]
+    for enable in case.enables:
+        if enable > first:
+            case.timed.append((BLOCK * (enable - 2), ADDR_CONTROL, control(0, reload=True)))
+        case.timed.append((BLOCK * (enable + ACQUIRE_TRACK - 1), ADDR_CONTROL, control(0, pilots=False, reload=True)))
+    case.exact_reads = [(BLOCK * (first + 1) + UPDATE_POSITION + 1, ADDR_STATUS)]
+    case.notes.append("pilots at pairs " + ", ".join(map(str, ACQUIRE_PILOTS)) + f" of {ACQUIRE_TRACK} blocks "
+                      "from each enable, from entry 0, so that the search locks in the first block and anchors "
+                      "in the next")
+    case.notes.append("the search is enabled for the blocks from " + ", ".join(str(e - 1) for e in case.enables[1:])
+                      + " and stopped for the blocks from "
+                      + ", ".join(str(e + ACQUIRE_TRACK) for e in case.enables))
+    case.notes.append("the exact read is performed in the first cycle in which STATUS shows anchored")
+    case.grid = phases
+    return case
+
+
+def acquisition_expectations(case, run, sent):
+    problems = []
+    traffic = case.traffic
+    for enable in case.enables:
+        anchor = enable + 1
+        stop = enable + ACQUIRE_TRACK
+        locks = [e[0] for e in run.events if e[1] == "lock" and BLOCK * enable <= e[0] < BLOCK * stop]
+        seen = BLOCK * anchor + UPDATE_POSITION + 1
+        if not locks or locks[0] >= BLOCK * anchor or run.status_seen[seen - 1] & 2 or not run.status_seen[seen] & 2:
+            problems.append(f"the search enabled for block {enable} does not lock in it and show anchored "
+                            f"in cycle {seen}")
+
+        # the centers restart on the pilot phases, two blocks of ramp behind, and the outer
+        # moves close the lag
+        lags = [abs(phase_error(run, traffic, anchor + 1, c)) for c in range(CARRIERS)]
+        worst = max(abs(phase_error(run, traffic, b, c)) for b in range(anchor + 5, stop + 1) for c in range(CARRIERS))
+        if max(lags) < 12 or worst > case.grid + 1:
+            problems.append(f"acquisition in block {anchor}: center errors {lags} in the next block, "
+                            f"{worst:.1f} from block {anchor + 5}")
+        errors = sum(e for e, _ in decision_errors(run, sent, BLOCK * (anchor + 2), BLOCK * (stop + 1)))
+        if errors:
+            problems.append(f"{errors} wrong decisions after the acquisition in block {anchor}")
+
+        # the window before the stop forms its update as an acquisition
+        update = BLOCK * stop + UPDATE_POSITION
+        if not run.slx_out[BLOCK * stop + SLX_SEND] or not run.status_seen[update + 1] & 2 \
+                or run.status_seen[update + 2] & 2:
+            problems.append(f"the window of block {stop - 1} forms no acquisition with the search stopped")
+    return problems
+
+
 def lock_lost_expectations(case, run):
     problems = []
     losses = [e[0] for e in run.events if e[1] == "loss"]
@@ -614,8 +702,10 @@ def check_case(case, run):
             problems.append(f"T write in cycle {cycle} rewrites plan {(addr - 0x100) // 4} as it is reloaded")
         if addr < 0x100 and case.pilot_values.get(addr) != data:
             problems.append(f"T write in cycle {cycle} changes pilot entry {addr}")
+        # pilot_enable is sampled at the block edge after the write, wherever in its block the
+        # design performs it
         if addr == ADDR_CONTROL:
-            window = range(max(0, cycle - 4), min(case.length, cycle + BLOCK + 4))
+            window = range(cycle + BLOCK - 4, min(case.length, cycle + BLOCK + 4))
             before = case.control_at(cycle)
             if (before ^ data) & PILOT_ENABLE and any(traffic.pilot[t] is not None for t in window):
                 problems.append(f"pilot_enable changes in cycle {cycle} with pilots nearby")
@@ -747,7 +837,7 @@ def verify(folder, model):
 
 BUILDERS = [case_virus, case_reset_a, case_reset_b, case_midframe, case_midframe_restart,
             case_pilot_burst, case_slx_misaligned, case_gaps, case_ramps, case_quadrant, case_reload,
-            case_lock_losses, case_lock_lost]
+            case_lock_losses, case_lock_lost, case_acquisition]
 CASE_ORDER = [(builder.__name__[len("case_"):], "reset_a" if builder is case_reset_b else None)
               for builder in BUILDERS]
 
@@ -816,6 +906,8 @@ def expectations(case, run, sent):
         problems += lock_loss_expectations(case, run)
     if case.name == "lock_lost":
         problems += lock_lost_expectations(case, run)
+    if case.name == "acquisition":
+        problems += acquisition_expectations(case, run, sent)
     if case.name == "slx_misaligned" and run.registers[ADDR_FRAME_MISMATCH] != case.expected_mismatch:
         problems.append(f"FRAME_MISMATCH {run.registers[ADDR_FRAME_MISMATCH]}, "
                         f"expected {case.expected_mismatch}")
@@ -833,13 +925,14 @@ def expectations(case, run, sent):
         bad = sum(e for e, _ in decision_errors(run, sent, *RELOAD_MISMATCH))
         if good or not bad:
             problems.append(f"{good} wrong decisions with the right plan, {bad} with the wrong one")
-    if case.name not in ("virus", "reload"):
+    if case.name not in ("virus", "reload", "acquisition"):
         anchor = next((b for b in range(len(run.adjust)) if any(run.adjust[b])), None)
         if anchor is None:
             problems.append("never anchored")
         else:
             # after an adjustment the taps are rotated by the old offsets for one block, and the
-            # center can sit up to two steps off, so the carriers take a few blocks to settle
+            # center restarts on the pilot phase, behind a ramping carrier, so the carriers take a
+            # few blocks to settle
             settle = BLOCK * (anchor + 6)
             errors = sum(e for e, _ in decision_errors(run, sent, settle))
             if case.name == "quadrant":

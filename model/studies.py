@@ -3,12 +3,15 @@
 
 import argparse
 import math
+import multiprocessing
+import random
 import sys
 
 from channel import Traffic, decision_errors, phase_error, ramp, random_pilot_store
 from cpr_model import ADDR_CONTROL, BLOCK, CARRIERS, COS, SIN, CprModel, angle8
 
 PILOTS_ON = 1
+RELOAD_ON = 2
 
 rows = []
 
@@ -73,29 +76,37 @@ def arithmetic():
 
 # Frequency limit
 
+def ramp_run(phases, rate, blocks, seed):
+    traffic = Traffic(blocks * BLOCK, seed=seed)
+    traffic.set_valid(0, blocks * BLOCK)
+    traffic.phase = [ramp(rate), ramp(-rate), ramp(rate), ramp(-rate)]
+    traffic.noise = 1.0
+    stim, sent = traffic.render([])
+    return traffic, sent, new_model(phases).run(stim)
+
+
 def frequency_limit(phases):
     limit = phases - 1
+    reach = phases + 1
     blocks = 160
-    for rate in (limit - 0.5, limit + 1.0):
-        traffic = Traffic(blocks * BLOCK, seed=11)
-        traffic.set_valid(0, blocks * BLOCK)
-        traffic.phase = [ramp(rate), ramp(-rate), ramp(rate), ramp(-rate)]
-        traffic.noise = 1.0
-        stim, sent = traffic.render([])
-        run = new_model(phases).run(stim)
+    for rate in (limit - 0.5, limit, reach, reach + 0.25):
+        traffic, sent, run = ramp_run(phases, rate, blocks, seed=11)
         worst = max(abs(phase_error(run, traffic, b, c))
                     for b in range(2, blocks - 4) for c in range(CARRIERS))
         errors, total = errors_total(decision_errors(run, sent, 2 * BLOCK))
         leaves = [b for b in range(2, blocks - 4)
-                  if max(abs(phase_error(run, traffic, b, c)) for c in range(CARRIERS)) > limit + 1]
-        name = f"ramp {rate:g} units/block, no pilots"
-        if rate < limit:
-            check(name, f"max |error| {worst:.1f}, {errors}/{total} wrong decisions",
-                  f"|error| <= {limit + 1}, no wrong decision", worst <= limit + 1 and errors == 0)
+                  if max(abs(phase_error(run, traffic, b, c)) for c in range(CARRIERS)) > 16]
+        name = f"ramp +-{rate:g} units/block, no pilots"
+        measured = f"max |error| {worst:.1f}, {errors}/{total} wrong decisions"
+        if rate <= limit:
+            check(name, measured, f"|error| <= {phases} (within the test grid), no wrong decision",
+                  worst <= phases and errors == 0)
+        elif rate == reach:
+            check(name, measured, f"followed with the error past the grid: |error| <= 16, no wrong decision",
+                  worst > phases and worst <= 16 and errors == 0)
         else:
-            check(name, f"max |error| {worst:.1f}, past {limit + 1} from block {leaves[0] if leaves else '-'}, "
-                  f"{errors}/{total} wrong decisions",
-                  "error grows past 16 and slips", worst > 16 and errors > 0)
+            check(name, f"error past 16 from block {leaves[0] if leaves else '-'}, {errors}/{total} wrong decisions",
+                  "error grows past 16 and slips", bool(leaves) and errors > 0)
 
 
 # Window loss at block edges
@@ -127,8 +138,9 @@ def block_edges(phases):
     edge = [v for p in list(range(0, 8)) + list(range(24, 32)) for v in by_position[p]]
     inner_mean = sum(inner) / len(inner)
     edge_mean = sum(edge) / len(edge)
-    # at an edge we allow one grid step plus the drift over half a block
-    bound = 2 + rate / 2
+    # at an edge we allow one grid step, the two units by which an outer move carries the next
+    # grid past its step, and the drift over half a block
+    bound = 4 + rate / 2
     check(f"window loss, ramp {rate:g}", f"pairs 8-23 mean {inner_mean:.2f} max {max(inner):.1f}, "
           f"others mean {edge_mean:.2f} max {max(edge):.1f}",
           f"pairs 8-23 mean <= 1 and max <= 3, others max <= {bound:g} and mean worse than 8-23",
@@ -197,6 +209,108 @@ def acquisition(phases, store, entry=37):
           misses == entry and hits_after == 3 and pilots_before == entry + 3 + early_hits
           and abs(wrap(master - phase0)) <= 3
           and worst <= 6 and errors == 0)
+
+
+# Acquisition at the limit
+
+ACQUIRE_PILOTS = (2, 5, 8, 11)
+ACQUIRE_TAPS = 12
+ACQUIRE_BLOCKS = {1: 24, 8: 48}
+
+
+def taps_word(hw, he):
+    return ((hw[0] & 255) << 24) | ((hw[1] & 255) << 16) | ((he[0] & 255) << 8) | (he[1] & 255)
+
+
+def acquire(task):
+    """One acquisition from reset, as (blocks from enable to anchored, last block with a wrong
+    mid-block decision counted from anchored or None, worst center error once settled)."""
+    phases, rate, crosstalk, spacing, settled, seed = task
+    rng = random.Random(seed)
+    blocks = ACQUIRE_BLOCKS[spacing]
+    enable = seed % 4
+    starts = [rng.uniform(0.0, 256.0) for _ in range(CARRIERS)]
+    level = ACQUIRE_TAPS if crosstalk else 0
+    taps = [((0, 0) if c == 0 else (rng.randint(-level, level), rng.randint(-level, level)),
+             (0, 0) if c == CARRIERS - 1 else (rng.randint(-level, level), rng.randint(-level, level)))
+            for c in range(CARRIERS)]
+
+    traffic = Traffic(blocks * BLOCK, seed=rng.getrandbits(32))
+    traffic.set_valid(0, blocks * BLOCK)
+    entry = 0
+    for block in range(enable, blocks, spacing):
+        for pair in ACQUIRE_PILOTS[:4 if spacing == 1 else 1]:
+            traffic.pilot[BLOCK * block + pair] = entry
+            entry += 1
+    traffic.phase = [ramp(rate, start) for start in starts]
+    if crosstalk:
+        traffic.crosstalk = lambda c, t: taps[c]
+    store = random_pilot_store(3)
+    stim, sent = traffic.render(store)
+
+    # plan 0 matches the channel, and pilots and reload are enabled together
+    model = new_model(phases, store)
+    for c in range(CARRIERS):
+        model.store_write(0x100 + c, taps_word(*taps[c]))
+    run = model.run(stim, [(BLOCK * enable, ADDR_CONTROL, PILOTS_ON | RELOAD_ON)])
+    shown = next((t for t, status in enumerate(run.status_seen) if status & 2), None)
+    if shown is None:
+        return None, None, None
+    anchor = shown // BLOCK
+    last = None
+    for block in range(anchor, blocks - 1):
+        if sum(e for e, _ in decision_errors(run, sent, BLOCK * block + 8, BLOCK * block + 24)):
+            last = block - anchor
+    worst = max(abs(phase_error(run, traffic, b, c))
+                for b in range(anchor + settled, blocks - 1) for c in range(CARRIERS))
+    return anchor - enable, last, worst
+
+
+def acquisition_settling(phases, pool):
+    limit = phases - 1
+    rates = [limit, limit - 0.5, limit - 1, 3.0, 0.0]
+
+    # (rates, crosstalk, blocks between pilot cycles, acquisitions of each sign, settling bound).
+    # Block A, in which STATUS shows anchored, still has the old quadrants, and A + 1 starts two
+    # blocks of ramp behind, a lag that the outer moves close at two units a block. With
+    # crosstalk A + 1 also takes taps rotated by the old offsets, which can throw a carrier out
+    # of lock. Its restart comes from the window of A + 2, since the window of A + 1 was measured
+    # before the acquisition's adjustment, and the restart's own lag takes four more blocks to
+    # close. With one pilot cycle every S blocks, a carrier that slips a quadrant behind the lag
+    # waits S blocks for the next window. The pilot phase of a single pilot cycle carries the
+    # uncancelled crosstalk, so with crosstalk that window can still miss, and the one after it
+    # corrects the carrier.
+    sparse = 8
+    settings = [(rates[:1], False, 1, 110, 1), (rates[1:], False, 1, 12, 1),
+                (rates[:1], True, 1, 64, 7), (rates[1:], True, 1, 12, 7),
+                ([limit], False, sparse, 24, sparse + 2), ([0.0], False, sparse, 8, sparse + 2),
+                ([limit], True, sparse, 32, 2 * sparse + 4), ([0.0], True, sparse, 8, 2 * sparse + 4)]
+    tasks = []
+    for number, (group, crosstalk, spacing, count, bound) in enumerate(settings):
+        for index, rate in enumerate(group):
+            for sign in ((1, -1) if rate else (1,)):
+                base = 100000 * (number + 1) + 1000 * (2 * index + (sign < 0))
+                # the error is judged once the lag of the last possible restart has closed
+                tasks += [(phases, sign * rate, crosstalk, spacing, bound + 5, base + k) for k in range(count)]
+    results = iter(pool.map(acquire, tasks) if pool else map(acquire, tasks))
+
+    for group, crosstalk, spacing, count, bound in settings:
+        for rate in group:
+            outcomes = [next(results) for _ in range(count * (2 if rate else 1))]
+            delays = {o[0] for o in outcomes}
+            settle = max((o[1] for o in outcomes if o[1] is not None), default=0)
+            late = sum(1 for o in outcomes if o[1] is not None and o[1] > bound)
+            worst = max((o[2] for o in outcomes if o[2] is not None), default=0.0)
+            delay = 1 if spacing == 1 else 2 * spacing + 1
+            name = (f"acquisition, ramp {'+-' if rate else ''}{rate:g}, "
+                    + (f"taps {ACQUIRE_TAPS}/128" if crosstalk else "no crosstalk")
+                    + (", pilots every block" if spacing == 1 else f", pilot every {spacing} blocks"))
+            measured = (f"{len(outcomes)} acquisitions anchored {'/'.join(sorted(map(str, delays)))} blocks after "
+                        f"enable, last wrong mid-block decision {settle} blocks after anchored ({late} later than "
+                        f"{bound}), max |error| {worst:.1f} from block A + {bound + 5}")
+            expected = (f"anchored {delay} block(s) after enable, no wrong decision in pairs 8-23 later than "
+                        f"{bound} blocks after anchored")
+            check(name, measured, expected, delays == {delay} and late == 0)
 
 
 # Valid gaps
@@ -398,6 +512,7 @@ def lock_loss(phases, store):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--phases", type=int, default=8, help="test phases (4, 6 or 8)")
+    parser.add_argument("--jobs", type=int, default=4, help="processes for the acquisition study")
     args = parser.parse_args()
     store = random_pilot_store(3)
     print(f"test phases {args.phases}")
@@ -407,6 +522,11 @@ def main():
     block_edges(args.phases)
     master_continuity(args.phases, store)
     acquisition(args.phases, store)
+    if args.jobs > 1:
+        with multiprocessing.Pool(args.jobs) as pool:
+            acquisition_settling(args.phases, pool)
+    else:
+        acquisition_settling(args.phases, None)
     valid_gaps(args.phases, store)
     carrier_phases(args.phases, store)
     quadrant(args.phases, store)

@@ -40,6 +40,18 @@ package cpr_part_pkg;
     return doubled - 8'(phases - 1);
   endfunction
 
+  // Center move of a chosen test phase. The two outer phases move the center
+  // two units past their own phase, so that the center can gain on a carrier
+  // that lags at the frequency limit.
+  function automatic logic [7:0] center_move(input logic [3:0] index, input int phases);
+    if (index == 4'd0)
+      return 8'(-(phases + 1));
+    else if (index == 4'(phases - 1))
+      return 8'(phases + 1);
+    else
+      return test_step(index, phases);
+  endfunction
+
   // Nearest 16QAM level of a rotated part
   function automatic logic signed [7:0] slice_level(input logic signed [8:0] value);
     if (value >= 9'sd64)

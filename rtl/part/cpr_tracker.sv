@@ -1,6 +1,7 @@
 // Offset and center update, once a block.
 // At position 0 the deciding pair's argmin leaves edge 20, and we register its
-// step (zero unless the deciding window was fully valid) together with the base
+// center move (zero unless the deciding window was fully valid and the block
+// takes no adjustment) together with the base
 // O(b) + M(b) - M(b + 1) + J(b). Position 1 closes the loop with one 8-bit add,
 // and position 2 forms the next center M(b + 1) + O(b + 1) for the test grid.
 module cpr_tracker #(
@@ -69,7 +70,7 @@ module cpr_tracker #(
     end else if (update_strobe) begin
       master <= master_new;
       offset_base <= offset + master - master_new + adjust;
-      step <= window_valid ? test_step(4'(decided_index), TEST_PHASES) : 8'd0;
+      step <= (window_valid && (adjust == 8'd0)) ? center_move(4'(decided_index), TEST_PHASES) : 8'd0;
     end
   end
 

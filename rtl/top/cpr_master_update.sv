@@ -2,10 +2,12 @@
 //
 // In block w+1 we turn the pilot sums of window w into the update for block
 // w+2. Slots 3 to 9 derotate each sum S(c) by its carrier's offset relative
-// to carrier 0, O_c(w) - O_0(w), and add them into Ssum, while the CORDIC pipeline takes the angle a(c) of each
-// sum and we keep e(c) = a(c) - C_c(w) by slot 18. In slot 19 Ssum plus the
-// neighbor's sum goes into the CORDIC and the search state fixes acquisition or
-// tracking. Slot 30 loads the master and adjustments that the partitions take
+// to carrier 0, O_c(w) - O_0(w), and add them into Ssum, while the CORDIC
+// pipeline takes the angle a(c) of each sum. By slot 18 we keep each a(c)
+// against the center it was measured under, C_c(w), for the lock test, and
+// against the center of block w+1, where the adjustment is applied, for a
+// restart. In slot 19 Ssum plus the neighbor's sum goes into the CORDIC and the
+// search state fixes acquisition or tracking. Slot 30 loads the master and adjustments that the partitions take
 // with mst_update in slot 31.
 module cpr_master_update (
   input  logic             clk,
@@ -28,15 +30,15 @@ module cpr_master_update (
   output logic [3:0][7:0]  mst_adjust
 );
 
-  // Adjustment when tracking: a whole quadrant while the carrier is within
-  // 16 units of one, else a restart on its own pilot phase
-  function automatic logic [7:0] tracking_adjust(input logic [7:0] error);
+  // Adjustment when tracking: a whole quadrant while the measured error is
+  // within 16 units of one, else a restart on the carrier's own pilot phase
+  function automatic logic [7:0] tracking_adjust(input logic [7:0] measured, input logic [7:0] restart);
     logic [7:0] shifted;
-    shifted = error + 8'd32;
+    shifted = measured + 8'd32;
     if ((shifted[5:0] >= 6'd16) && (shifted[5:0] <= 6'd48))
       tracking_adjust = {shifted[7:6], 6'd0};
     else
-      tracking_adjust = error;
+      tracking_adjust = restart;
   endfunction
 
   logic update_clk;
@@ -75,6 +77,7 @@ module cpr_master_update (
   logic [23:0] angle_y_add;
   logic [7:0]  angle;
 
+  logic [3:0][7:0] measured;
   logic [3:0][7:0] error;
   logic [7:0]      first_angle;
   logic [7:0]      tracking_angle;
@@ -202,17 +205,20 @@ module cpr_master_update (
     .angle (angle)
   );
 
-  // e(c) = a(c) - M(w) - O_c(w), with a(c) out of the CORDIC in slot 15 + c
-  // and the angle of Ssum + N in slot 29
+  // a(c) - M(w) - O_c(w) and e(c) = a(c) - M(w + 1) - O_c(w + 1), with a(c)
+  // out of the CORDIC in slot 15 + c, and the angle of Ssum + N in slot 29
   always_ff @(posedge update_clk) begin
     if (!rst_n) begin
+      measured <= '0;
       error <= '0;
       first_angle <= '0;
       tracking_angle <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (slot == 5'(15 + c))
-          error[c] <= angle - master_previous - offset_q[c];
+        if (slot == 5'(15 + c)) begin
+          measured[c] <= angle - master_previous - offset_q[c];
+          error[c] <= angle - mst_phase[0] - link_offset[c];
+        end
       end
       if (slot == 5'd15)
         first_angle <= angle;
@@ -250,7 +256,7 @@ module cpr_master_update (
       else if (acquire)
         adjust_next[c] = error[c];
       else
-        adjust_next[c] = tracking_adjust(error[c]);
+        adjust_next[c] = tracking_adjust(measured[c], error[c]);
     end
   end
 

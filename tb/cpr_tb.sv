@@ -132,6 +132,7 @@ module cpr_tb;
   bit          transfer_write;
   bit          request_high;
   int          request_edge;
+  real         request_raise_ns;
   int          transfers_done;
   logic [31:0] control_shadow;
   logic [31:0] pilot_shadow [256];
@@ -143,6 +144,21 @@ module cpr_tb;
   logic [31:0] rdata_previous;
 
   int pilot_waits_checked;
+
+  // Register-port reset trials
+  bit          outputs_free;
+  bit          burst_on;
+  int          burst_end_edge;
+  bit          clk_reset_busy;
+  real         trial_fall_ns;
+  real         trial_release_ns;
+  real         ack_rise_ns;
+  int          request_acks;
+  int          ack_rises;
+  int          acknowledge_rp_edge;
+  logic [9:0]  trial_plan_base;
+  logic [9:0]  trial_addresses [$];
+  int          port_trials;
 
   // Figures
   int  latency;
@@ -249,6 +265,7 @@ module cpr_tb;
     reset_fall_edge = edge_count;
     reset_fall_rp_edge = rp_edge_count;
     control_shadow = '0;
+    outputs_free = 0;
   endtask
 
   task automatic release_clk_reset();
@@ -538,6 +555,10 @@ module cpr_tb;
       end
     end
 
+    // Traffic of the register-port reset trials runs outside every case,
+    // up to the reset that starts the first case
+    if (outputs_free) return;
+
     // Pipeline contents are free for four cycles after rst_n falls
     if (edge_count < reset_fall_edge + 4) return;
 
@@ -561,6 +582,12 @@ module cpr_tb;
       eq_data = stim_data[pair];
       slx_in = stim_slx[pair];
       if (first_capture_edge < 0 && stim_flags[pair][0]) first_capture_edge = zero_edge + pair;
+    end else if (burst_on && edge_count + 1 <= burst_end_edge) begin
+      // Back-to-back pilots that hold the pilot store
+      eq_valid = 1'b1;
+      eq_pilot = 1'b1;
+      eq_data = {$urandom, $urandom, $urandom, $urandom};
+      slx_in = '0;
     end else if (filler_on) begin
       // Random traffic that the design must drop
       eq_valid = 1'b1;
@@ -601,8 +628,15 @@ module cpr_tb;
         if (!request_high) error("rp_ack rose with no request");
         else if (rp_edge_count - request_edge < 3)
           error($sformatf("rp_ack rose %0d rp_clk edges after the request", rp_edge_count - request_edge));
-        if (rst_n === 1'b0 && rp_edge_count - reset_fall_rp_edge >= 3) error("rp_ack rose while rst_n is low");
+        else if (request_acks > 0) error("rp_ack rose a second time for one request");
+        request_acks++;
+        // An access performed just before the reset reached the core keeps
+        // its acknowledge, which can take until the third edge after the fall
+        if (rst_n === 1'b0 && rp_edge_count - reset_fall_rp_edge >= 4) error("rp_ack rose while rst_n is low");
       end
+      // The requester raises its next request in the sample that finds rp_ack low
+      if (rp_ack === 1'b0 && ack_previous && request_high && request_raise_ns < $realtime)
+        error("rp_ack fell while rp_req is high");
 
       if (rp_ack !== 1'b1 && rp_rdata !== '0) error($sformatf("rp_rdata %08h while rp_ack is low", rp_rdata));
       if (rp_ack === 1'b1 && transfer_write && rp_rdata !== '0)
@@ -612,6 +646,15 @@ module cpr_tb;
     end
     ack_previous = (rp_ack === 1'b1);
     rdata_previous = rp_rdata;
+  end
+
+  // Rises of rp_ack between the samples, too
+  always @(posedge rp_ack) begin
+    if (rp_outputs_judged && !finished) begin
+      ack_rises++;
+      ack_rise_ns = $realtime;
+      if (rp_req !== 1'b1) error("rp_ack rose while rp_req is low");
+    end
   end
 
   // Register port driver
@@ -632,6 +675,8 @@ module cpr_tb;
     rp_wdata = write ? data : '0;
     transfer_write = write;
     request_edge = rp_edge_count;
+    request_raise_ns = $realtime;
+    request_acks = 0;
     request_high = 1;
     rp_req = 1'b1;
   endtask
@@ -689,6 +734,7 @@ module cpr_tb;
                       addr));
     read_data = rp_rdata;
     acknowledge_cycle = current_cycle();
+    acknowledge_rp_edge = rp_edge_count;
     if (addr < 10'h100 && raise_in_stream && case_active) check_pilot_wait(raise_cycle, $realtime - RP_PERIOD_NS / 2.0);
     if (write) note_write(addr, data);
 
@@ -1276,6 +1322,437 @@ module cpr_tb;
     read_expect(second_addr, '0, "after a reset of rst_n");
   endtask
 
+  // Register-port transfers met by a reset of one domain alone
+
+  function automatic real random_ns(input real low_ns, input real high_ns);
+    return real'($urandom_range(int'(high_ns * 1000.0), int'(low_ns * 1000.0))) / 1000.0;
+  endfunction
+
+  function automatic logic [31:0] other_value(input logic [31:0] old);
+    logic [31:0] value;
+    value = $urandom;
+    if (value == old) value = ~old;
+    return value;
+  endfunction
+
+  function automatic logic [9:0] known_pilot(input int avoid);
+    int entry;
+    do entry = $urandom_range(255, 0);
+    while (!pilot_known[entry] || entry == avoid);
+    return 10'(entry);
+  endfunction
+
+  function automatic logic [31:0] random_control(input bit pilot_enable);
+    return {18'd0, 6'($urandom_range(63, 1)), 6'd0, 1'b0, pilot_enable};
+  endfunction
+
+  task automatic wait_ack_level(input logic level, input string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (rp_ack !== level) begin
+      @(negedge rp_clk);
+      if ($realtime - start_ns > 20000.0) fatal($sformatf("rp_ack not %b within 20 us %s", level, what));
+    end
+  endtask
+
+  // Lower the request a nanosecond after the sample, as port_transfer does
+  task automatic trial_lower();
+    int release_edge;
+    #(1.0);
+    lower_request();
+    release_edge = rp_edge_count;
+    do @(negedge rp_clk);
+    while (rp_ack === 1'b1 && rp_edge_count - release_edge < 3);
+    if (rp_ack !== 1'b0) error("rp_ack still high three rp_clk edges after the request fell");
+    wait_ack_level(1'b0, "after the request fell");
+    transfers_done++;
+    port_busy = 0;
+  endtask
+
+  // rst_n alone, falling at the first change point after fall_ns
+  task automatic pulse_clk_reset(input real fall_ns, input int low_cycles);
+    if (fall_ns > $realtime) #(fall_ns - $realtime);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_fall_edge = edge_count;
+    reset_fall_rp_edge = rp_edge_count;
+    control_shadow = '0;
+    trial_fall_ns = $realtime;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_release_edge = edge_count;
+    trial_release_ns = $realtime;
+    clk_reset_busy = 0;
+  endtask
+
+  task automatic ack_clk_reset(input real delay_ns, input int low_cycles);
+    @(posedge rp_ack);
+    pulse_clk_reset($realtime + delay_ns, low_cycles);
+  endtask
+
+  // The forked process takes its arguments when it starts, so the caller
+  // yields before they can change
+  task automatic start_clk_reset(input real fall_ns, input int low_cycles, input bit after_ack);
+    clk_reset_busy = 1;
+    fork
+      if (after_ack) ack_clk_reset(fall_ns, low_cycles);
+      else pulse_clk_reset(fall_ns, low_cycles);
+    join_none
+    #0;
+  endtask
+
+  task automatic start_burst(output int start_edge);
+    @(posedge clk);
+    start_edge = edge_count + 1;
+    burst_end_edge = edge_count + 1000000;
+    burst_on = 1;
+  endtask
+
+  // Trial writes to the stores are undone before the first case, also where
+  // a faulty port wrote what the bench does not know of
+  task automatic restore_preloads();
+    bit done [1024];
+    foreach (trial_addresses[i]) begin
+      foreach (preload_writes[j]) begin
+        if (preload_writes[j].addr == trial_addresses[i] && !done[trial_addresses[i]]) begin
+          port_write(preload_writes[j].addr, preload_writes[j].data);
+          done[trial_addresses[i]] = 1;
+        end
+      end
+    end
+    trial_addresses.delete();
+  endtask
+
+  // One transfer and a reset of rst_n alone. The kind sets the phase of the
+  // transfer in which rst_n falls:
+  //   0  request waiting, or raised while rst_n is low
+  //   1  pilot-store access waiting for a burst of pilots
+  //   2  access performed, its acknowledge not yet at rp_ack
+  //   3  acknowledge seen with rp_req still high, next command on the pins
+  //   4  acknowledge seen with rp_req still high, a STATUS write left as it was
+  //   5  request lowered, rp_ack still high
+  task automatic clk_reset_trial(input int kind, input int variant);
+    string       names [6];
+    string       text;
+    logic        write;
+    logic [9:0]  addr;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] control_after;
+    logic [31:0] control_value;
+    logic [9:0]  next_addr;
+    logic [31:0] next_data;
+    logic [9:0]  checked [$];
+    real         edge_ns;
+    real         fall_ns;
+    int          choice;
+    int          burst_start;
+    int          low_cycles;
+    int          hold;
+
+    names = '{"with the request waiting", "with the access waiting for pilots", "after the access, before rp_ack",
+              "after rp_ack", "after rp_ack", "after rp_req fell"};
+    while (port_busy || clk_reset_busy || rst_n !== 1'b1 || edge_count - reset_release_edge < 20) @(posedge clk);
+    wait_ack_level(1'b0, "before a trial");
+    port_trials++;
+
+    // Command: CONTROL, a store write or a store read
+    if (kind == 1) choice = $urandom_range(1, 0) ? 1 : 3;
+    else if (kind == 3) choice = 1;
+    else if (kind == 4) choice = 5;
+    else choice = $urandom_range(4, 0);
+    case (choice)
+      0: begin write = 1; addr = ADDR_CONTROL; data = random_control($urandom_range(1, 0)); end
+      1: begin write = 1; addr = known_pilot(-1); data = other_value(pilot_shadow[addr[7:0]]); end
+      2: begin
+        write = 1;
+        addr = trial_plan_base + 10'($urandom_range(3, 0));
+        data = other_value(coef_shadow[addr[7:0]]);
+      end
+      3: begin write = 0; addr = known_pilot(-1); data = '0; end
+      4: begin write = 0; addr = trial_plan_base + 10'($urandom_range(3, 0)); data = '0; end
+      default: begin write = 1; addr = ADDR_STATUS; data = 32'h0000_0004; end
+    endcase
+    control_after = (kind == 0 && choice == 0) ? data : '0;
+    if (addr < 10'h200) begin
+      checked.push_back(addr);
+      if (addr >= 10'h100) checked.push_back(addr ^ 10'h001);
+      trial_addresses.push_back(addr);
+    end
+    if (write) text = $sformatf("write of %08h to %03h, rst_n falling %s", data, addr, names[kind]);
+    else text = $sformatf("read of %03h, rst_n falling %s", addr, names[kind]);
+    if (kind == 4) text = {text, ", command left as it was"};
+    port_busy = 1;
+
+    case (kind)
+      0: begin
+        // Fall before the rp_clk edge that captures the request, release
+        // after the core has seen it
+        @(posedge rp_clk);
+        edge_ns = $realtime;
+        fall_ns = edge_ns + random_ns(0.0, 2.0 * RP_PERIOD_NS - 2.5 - 1.3 * period_ns);
+        low_cycles = int'((edge_ns + 2.0 * RP_PERIOD_NS + random_ns(5.0, 40.0) - fall_ns) / period_ns);
+        start_clk_reset(fall_ns, low_cycles, 0);
+        #(edge_ns + RP_PERIOD_NS + random_ns(1.0, 8.0) - $realtime);
+        raise_request(write, addr, data);
+      end
+      1: begin
+        start_burst(burst_start);
+        repeat ($urandom_range(100, 16)) @(posedge clk);
+        #(period_ns * 0.5);
+        raise_request(write, addr, data);
+        repeat ($urandom_range(20, 2)) @(posedge rp_clk);
+        // The store stays held until the reset has reached the core
+        low_cycles = $urandom_range(40, 4);
+        burst_end_edge = edge_count + 5 + $urandom_range(low_cycles + 60, 0);
+        start_clk_reset($realtime, low_cycles, 0);
+      end
+      2: begin
+        // Fall after the access, before the third edge raises rp_ack
+        @(posedge rp_clk);
+        edge_ns = $realtime;
+        #(random_ns(1.0, 8.0));
+        raise_request(write, addr, data);
+        start_clk_reset(edge_ns + RP_PERIOD_NS + random_ns(6.0, 17.0), $urandom_range(40, 4), 0);
+      end
+      3, 4: begin
+        @(posedge rp_clk);
+        #(random_ns(1.0, 8.0));
+        start_clk_reset(random_ns(0.5, 9.0), kind == 3 ? $urandom_range(12, 6) : $urandom_range(40, 30), 1);
+        raise_request(write, addr, data);
+      end
+      default: begin
+        @(posedge rp_clk);
+        #(random_ns(1.0, 8.0));
+        raise_request(write, addr, data);
+      end
+    endcase
+
+    wait_ack_level(1'b1, text);
+    read_data = rp_rdata;
+
+    // A request that the core had not taken before the reset is performed after it
+    if ((kind == 0 || kind == 1) && (clk_reset_busy || ack_rise_ns < trial_release_ns))
+      error($sformatf("rp_ack rose before rst_n did (%s)", text));
+
+    // The requester moves on to its next command and holds rp_req
+    if (kind == 3) begin
+      #(1.0);
+      case (variant)
+        0: begin next_addr = known_pilot(addr); next_data = other_value(pilot_shadow[next_addr[7:0]]); end
+        1: begin
+          next_addr = trial_plan_base + 10'($urandom_range(3, 0));
+          next_data = other_value(coef_shadow[next_addr[7:0]]);
+        end
+        default: begin next_addr = ADDR_CONTROL; next_data = random_control(0) & ~32'h3; end
+      endcase
+      if (next_addr < 10'h200) begin
+        checked.push_back(next_addr);
+        trial_addresses.push_back(next_addr);
+      end
+      rp_we = 1'b1;
+      rp_addr = next_addr;
+      rp_wdata = next_data;
+      text = $sformatf("%s, %08h to %03h left on the pins", text, next_data, next_addr);
+    end
+    if (kind == 3 || kind == 4) begin
+      hold = kind == 3 ? $urandom_range(11, 8) : $urandom_range(6, 4);
+      repeat (hold) @(negedge rp_clk);
+    end
+    // trial_lower drops rp_req a nanosecond from now
+    if (kind == 5) start_clk_reset($realtime + 1.0 + random_ns(0.0, 25.0), $urandom_range(40, 4), 0);
+    trial_lower();
+
+    if (!write) check_read(addr, read_data, $sformatf("(%s)", text));
+    else if (addr < 10'h200) note_write(addr, data);
+
+    // As in case 1, CONTROL written and read as soon as rp_ack is low
+    if (kind == 4) begin
+      control_value = random_control($urandom_range(1, 0));
+      port_write(ADDR_CONTROL, control_value);
+      read_expect(ADDR_CONTROL, control_value, $sformatf("after a write (%s)", text));
+    end
+
+    while (clk_reset_busy) @(posedge clk);
+    if (kind != 4) read_expect(ADDR_CONTROL, control_after, $sformatf("after the reset (%s)", text));
+    foreach (checked[i]) read_and_check(checked[i], $sformatf("after the reset (%s)", text));
+    if (kind != 4) begin
+      control_value = random_control($urandom_range(1, 0));
+      port_write(ADDR_CONTROL, control_value);
+      read_expect(ADDR_CONTROL, control_value, $sformatf("after a write (%s)", text));
+    end
+    burst_on = 0;
+    $display("trial %0d: %s, rst_n low for %0d cycles from %0.3f ns", port_trials, text,
+             reset_release_edge - reset_fall_edge, trial_fall_ns);
+  endtask
+
+  // A pilot-store write waiting for a burst of 300 to 1100 pilots, cut by
+  // rp_rst_n alone. After the release the requester either writes the same
+  // entry again (kind 0), writes CONTROL (kind 1), or stays idle while the
+  // burst ends 3 to 7 rp_clk cycles after the release (kind 2), on the clk
+  // edge nearest end_phase_ns after a falling edge of rp_clk.
+  task automatic rp_reset_trial(input int kind, input real end_phase_ns);
+    string       names [3];
+    string       text;
+    logic [9:0]  entry;
+    logic [31:0] old_value;
+    logic [31:0] cut_value;
+    logic [31:0] new_value;
+    logic [31:0] control_value;
+    logic [31:0] data;
+    int          burst_start;
+    int          raise_cycle;
+    int          fall_edges;
+    int          low_cycles;
+    int          length;
+    int          soonest;
+    int          rises;
+    int          end_cycles;
+    longint      phase_ps;
+    longint      distance_ps;
+    longint      best_ps;
+
+    names = '{"the same entry written again", "CONTROL written", "requester idle"};
+    while (port_busy || rp_ack !== 1'b0) @(posedge clk);
+    port_trials++;
+    port_write(ADDR_CONTROL, random_control($urandom_range(1, 0)));
+    entry = known_pilot(-1);
+    old_value = pilot_shadow[entry[7:0]];
+    cut_value = other_value(old_value);
+    new_value = other_value(old_value);
+    if (new_value == cut_value) new_value = ~cut_value;
+    trial_addresses.push_back(entry);
+
+    // Request inside the burst, so that the core takes it while the store is held
+    start_burst(burst_start);
+    raise_cycle = kind == 2 ? $urandom_range(600, 220) : $urandom_range(200, 16);
+    repeat (raise_cycle) @(posedge clk);
+    #(period_ns * 0.5);
+    port_busy = 1;
+    raise_request(1'b1, entry, cut_value);
+    fall_edges = $urandom_range(22, 2);
+    repeat (fall_edges) @(posedge rp_clk);
+    assert_rp_reset();
+    low_cycles = $urandom_range(5, 3);
+    repeat (low_cycles) @(posedge rp_clk);
+    release_rp_reset();
+    port_busy = 0;
+
+    // End of the burst, counted from the first rp_clk cycle after the release
+    soonest = edge_count + int'($ceil(150.0 / period_ns));
+    end_cycles = 0;
+    if (kind == 2) begin
+      best_ps = -1;
+      for (int n = int'($ceil((3.0 * RP_PERIOD_NS - 5.0) / period_ns)) + 1;
+           n < int'($floor((7.0 * RP_PERIOD_NS - 5.0) / period_ns)); n++) begin
+        phase_ps = (clk_edge_ps(edge_count + n) - to_ps(RP_FIRST_EDGE_NS + RP_PERIOD_NS / 2.0)) % to_ps(RP_PERIOD_NS);
+        distance_ps = phase_ps - to_ps(end_phase_ns);
+        if (distance_ps < 0) distance_ps = -distance_ps;
+        if (distance_ps > to_ps(RP_PERIOD_NS) / 2) distance_ps = to_ps(RP_PERIOD_NS) - distance_ps;
+        if (best_ps < 0 || distance_ps < best_ps) begin
+          best_ps = distance_ps;
+          end_cycles = n;
+        end
+      end
+      burst_end_edge = edge_count + end_cycles;
+    end else begin
+      burst_end_edge = (burst_start + 299 > soonest ? burst_start + 299 : soonest) + $urandom_range(200, 0);
+      if (burst_end_edge > burst_start + 1099) burst_end_edge = burst_start + 1099;
+    end
+    length = burst_end_edge - burst_start + 1;
+    if (length < 300 || length > 1100 || (kind != 2 && burst_end_edge < soonest))
+      fatal($sformatf("bench: pilot burst of %0d cycles planned for an rp_rst_n trial", length));
+    text = $sformatf("write of %08h to %03h cut by rp_rst_n in a burst of %0d pilots, %s", cut_value, entry, length,
+                     names[kind]);
+    if (kind == 2) text = $sformatf("%s, burst ending %0d cycles after the release", text, end_cycles);
+
+    case (kind)
+      0: begin
+        port_write(entry, new_value);
+        read_and_check(entry, $sformatf("(%s)", text));
+      end
+      1: begin
+        control_value = random_control($urandom_range(1, 0));
+        port_transfer(1'b1, ADDR_CONTROL, control_value, 0, data);
+        if (acknowledge_rp_edge - request_edge > 4)
+          error($sformatf("CONTROL write acknowledged %0d rp_clk edges after its request (%s)",
+                          acknowledge_rp_edge - request_edge, text));
+        read_and_check(ADDR_CONTROL, $sformatf("(%s)", text));
+      end
+      default: begin
+        rises = ack_rises;
+        while (edge_count < burst_end_edge + int'($ceil(100.0 / period_ns))) @(posedge clk);
+        if (ack_rises != rises)
+          error($sformatf("rp_ack rose %0d times with the requester idle (%s)", ack_rises - rises, text));
+      end
+    endcase
+
+    // The cut write is never performed
+    while (edge_count < burst_end_edge + 16) @(posedge clk);
+    burst_on = 0;
+    if (kind != 0) read_and_check(entry, $sformatf("(%s)", text));
+    if (kind == 2) begin
+      port_write(ADDR_CONTROL, random_control($urandom_range(1, 0)));
+      read_and_check(ADDR_CONTROL, $sformatf("(%s)", text));
+    end
+    $display("trial %0d: %s, request in pilot cycle %0d, rp_rst_n low %0d rp_clk edges after it for %0d cycles",
+             port_trials, text, raise_cycle, fall_edges, low_cycles);
+  endtask
+
+  // Trials of the reset_clk run, before its cases: every phase twice, with
+  // the three commands of case 2 left on the pins
+  task automatic clk_reset_trials();
+    int kinds [8];
+    int variant;
+    kinds = '{0, 1, 2, 3, 3, 3, 4, 5};
+    for (int i = 0; i < 256; i++) begin
+      if (!pilot_known[i]) fatal("rst_n trials: the pilot store is not known");
+    end
+    outputs_free = 1;
+    deadline_ns = $realtime + 16 * 5000.0 + 50000.0;
+
+    // A plan of our own, whose words the trials write and leave on the pins
+    trial_plan_base = 10'h100 + 10'(4 * $urandom_range(63, 0));
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      port_write(trial_plan_base + 10'(carrier), $urandom);
+      trial_addresses.push_back(trial_plan_base + 10'(carrier));
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      variant = 0;
+      foreach (kinds[i]) begin
+        clk_reset_trial(kinds[i], variant);
+        if (kinds[i] == 3) variant++;
+      end
+    end
+    while (clk_reset_busy || port_busy) @(posedge clk);
+    restore_preloads();
+    $display("%0d register-port trials with rst_n alone done at %0.1f ns", port_trials, $realtime);
+  endtask
+
+  // Trials of the reset_rp run, before its case. The idle trials end their
+  // bursts at 25 phases of rp_clk, 0.4 ns apart from a random start. A
+  // one-cycle acknowledge pulse of the core then meets a sampling edge of
+  // the front end in at least one of them, whichever clk period is run.
+  task automatic rp_reset_trials();
+    real first_phase_ns;
+    for (int i = 0; i < 256; i++) begin
+      if (!pilot_known[i]) fatal("rp_rst_n trials: the pilot store is not known");
+    end
+    outputs_free = 1;
+    deadline_ns = $realtime + 31 * 5000.0 + 50000.0;
+    for (int i = 0; i < 3; i++) begin
+      rp_reset_trial(0, 0);
+      rp_reset_trial(1, 0);
+    end
+    first_phase_ns = random_ns(0.0, RP_PERIOD_NS / 25.0);
+    for (int i = 0; i < 25; i++) rp_reset_trial(2, first_phase_ns + i * RP_PERIOD_NS / 25.0);
+    restore_preloads();
+    $display("%0d register-port trials with rp_rst_n alone done at %0.1f ns", port_trials, $realtime);
+  endtask
+
   // Plusargs and the cases of each run
 
   task automatic split_names(input string list);
@@ -1309,6 +1786,7 @@ module cpr_tb;
     else if (test_name == "reset_rp") split_names("midframe");
     else if (test_name == "regport") split_names("reload");
     else if (test_name == "midframe_restart") split_names("midframe_restart,lock_losses,lock_lost");
+    else if (test_name == "ramps") split_names("ramps,acquisition");
     else split_names(test_name);
   endtask
 
@@ -1345,6 +1823,13 @@ module cpr_tb;
     filler_on = 0;
     stream_generation = 0;
     pilot_waits_checked = 0;
+    outputs_free = 0;
+    burst_on = 0;
+    burst_end_edge = 0;
+    clk_reset_busy = 0;
+    request_acks = 0;
+    ack_rises = 0;
+    port_trials = 0;
 
     rst_n = 1'b0;
     rp_rst_n = 1'b0;
@@ -1377,6 +1862,8 @@ module cpr_tb;
     if (test_name == "regport") regport_idle_checks();
     deadline_ns = $realtime + 300.0 * preload_writes.size() + 50000.0;
     preload();
+    if (test_name == "reset_clk") clk_reset_trials();
+    if (test_name == "reset_rp") rp_reset_trials();
 
     load_case(case_names[0]);
     if (test_name == "virus") begin

@@ -12,10 +12,6 @@ TARGETS = {
     "cpr_part": {
         "utilization_pct": 52.0,
         "utilization_tolerance_pct": 2.0,
-        # The 1.25 GHz grade keeps the outline of the 1.125 GHz grade, whose
-        # start was 52%, so its faster cells may raise the start above that.
-        # The ceiling leaves room for the tree, repair and the spares.
-        "utilization_ceiling_pct": 60.0,
         "top_layer": "M6",
         # Rows stay this far from a register file so that its pin edge can be reached
         "keep_out_um": 2.0,
@@ -66,8 +62,8 @@ TARGETS = {
         "carrier_buses": ["eq_data", "dm_data"],
         "carrier_width": 32,
         # The reset synchronizers, which have an asynchronous reset and no scan twin
-        "plain_flops": ["u_reset.u_sync.stage*", "u_port_front.u_reset_sync.stage*"],
-        "plain_flop_count": 4,
+        "plain_flops": ["u_reset.u_sync.stage*", "u_port_front.u_reset_sync.stage*", "u_port_reset.stage*"],
+        "plain_flop_count": 6,
         # Chain k of u_partn is chain 8n + k here. Chains 32 to 34 hold the
         # top's clk flops and 35 its rp_clk flops.
         "scan_chains": 36,
@@ -77,7 +73,7 @@ TARGETS = {
         "chain_groups": [range(0, 32), range(32, 35)],
         "chain_spread": 1,
         # Each pattern must match a flop, so that a renamed synchronizer is seen
-        "sync_first_stages": ["u_reset.u_sync.stage1*", "u_port_front.u_reset_sync.stage1*",
+        "sync_first_stages": ["u_reset.u_sync.stage1*", "u_port_front.u_reset_sync.stage1*", "u_port_reset.stage1*",
                               "u_port_core.u_request_sync.stage1*", "u_port_front.u_ack_sync.stage1*"],
     },
 }
@@ -472,7 +468,7 @@ def check_partition(target, settings, masters, rows, components, pins, floorplan
     used = sum(masters[master]["width"] * masters[master]["height"] for _, master, *_ in start_components)
     utilization = 100.0 * used / core_area
     low = target["utilization_pct"] - target["utilization_tolerance_pct"]
-    high = target["utilization_ceiling_pct"]
+    high = target["utilization_pct"] + target["utilization_tolerance_pct"]
     judge("utilization", low <= utilization <= high,
           f"{utilization:.1f}% of {core_area:.0f} um2 at the start of placement, "
           f"{target['utilization_pct']:g}% planned, {low:g} to {high:g}% allowed")

@@ -362,6 +362,12 @@ proc spread {values} {
 append_line $report "\nClock latency at register and memory clock pins (ps)"
 append_line $report [format "%-8s %-16s %7s %9s %9s %9s" clock group pins min mean max]
 set clock_figures {}
+
+# Each copy's registers, by their mean, must lie within 10 ps of the mean of
+# the top's own registers (Moonwort-CPR specification, Clock distribution).
+# A copy late or early by more can miss hold across its edge.
+set offset_limit 10.0
+set main_offsets {}
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   set groups {}
   set unreached {}
@@ -391,8 +397,14 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   foreach copy $::env(PART_INSTANCES) {
     if {[llength $top_values] && [dict exists $groups "$copy registers"]} {
       lassign [spread [dict get $groups "$copy registers"]] - - copy_mean
-      lappend copy_offsets [expr {$copy_mean - $top_mean}]
-      append_line $report [format "%-8s %s registers against the top's: mean %+.1f ps" $clock $copy [lindex $copy_offsets end]]
+      set offset [expr {$copy_mean - $top_mean}]
+      lappend copy_offsets $offset
+      set line [format "%-8s %s registers against the top's: mean %+.1f ps" $clock $copy $offset]
+      if {$clock eq $::env(FLAT_MAIN_CLOCK)} {
+        dict set main_offsets $copy $offset
+        append line [format ", %s %.0f ps" [expr {abs($offset) <= $offset_limit ? "within" : "beyond"}] $offset_limit]
+      }
+      append_line $report $line
     }
   }
   if {[llength $top_values] && [llength $part_values]} {
@@ -409,6 +421,14 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 if {![llength $clock_figures]} {
   lappend failures "no registers of $::env(FLAT_MAIN_CLOCK) at both levels"
   set clock_figures {"" "" "" "" "" ""}
+}
+foreach copy $::env(PART_INSTANCES) {
+  if {![dict exists $main_offsets $copy]} {
+    lappend failures "no $::env(FLAT_MAIN_CLOCK) registers of $copy to hold against the top's"
+  } elseif {abs([dict get $main_offsets $copy]) > $offset_limit} {
+    lappend failures [format "%s registers %+.1f ps from the mean of the top's own, beyond %.0f ps" \
+      $copy [dict get $main_offsets $copy] $offset_limit]
+  }
 }
 append_line $report ""
 report_clock_latency >> $report

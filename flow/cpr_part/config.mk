@@ -32,8 +32,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform assigns its own list over this one, so the build passes it on
-# make's command line. DFFHQx4 has no scan twin.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# make's command line. DFFHQx4 has no scan twin. The kit's small inverting
+# gates (xp) are allowed, since without them every AOI, OAI, NAND and NOR is
+# built of x1 cells or larger and the partition starts near 54.6% instead of
+# 50.3%. The hold buffers (HB) stay out, because a chain of HB1xp67 that hold
+# repair built missed the slew limit.
+export DONT_USE_CELLS = *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/$(DESIGN_NAME).v

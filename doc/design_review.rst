@@ -53,7 +53,7 @@ Phases are in units of 2 pi / 256, ``P`` is the number of test phases and
        the search range of plus or minus 5.
      - serious
      - The master change is taken out of the offset,
-       ``O(b + 1) = O(b) + step(b) + M(b) - M(b + 1) + J(b)``, with the base
+       ``O(b + 1) = O(b) + move(b) + M(b) - M(b + 1) + J(b)``, with the base
        formed before the boundary so that the closing path stays one 8-bit
        add. The offset is zero after reset. The plan also zeroed it on loss
        of lock, which S3 replaced.
@@ -346,9 +346,9 @@ itself.
      - A reset of ``rp_rst_n`` alone cuts a read of ``LOCK_LOSSES``, or
        software counts losses across a reset of ``rst_n`` alone.
      - none
-     - The count is in the ``clk`` domain on its pipelined reset, and the
-       port core has no ``rp_rst_n`` input, so ``rp_rst_n`` alone leaves
-       the count. A read has no side effect and can be made again. A reset
+     - The count is in the ``clk`` domain on its pipelined reset, and
+       ``rp_rst_n`` reaches only the port core's handshake registers, so
+       ``rp_rst_n`` alone leaves the count. A read has no side effect and can be made again. A reset
        of ``rst_n`` alone clears it with ``CONTROL``, so software that
        counts across such a reset adds the last value that it read before.
      - Unit bench of the port core, which clears the count with ``rst_n``.

@@ -221,15 +221,17 @@ therefore run while its reset is low. Either reset may be applied alone.
      - ``clk``
      - The data path, the tracking state, the pilot search and every
        register, ``CONTROL`` included. The pilot and coefficient stores keep
-       their contents.
+       their contents, and the register port's handshake is not reset.
      - ``dm_valid`` falls within four cycles of ``rst_n`` falling. Words on
        ``eq_data`` are dropped until pair time 0, which is the word captured
        by the fourth rising edge of ``clk`` after ``rst_n`` rises. A
        register-port request made during the reset waits and is performed
-       after it.
+       after it, and an acknowledge given before the reset stays until
+       ``rp_req`` falls.
    * - ``rp_rst_n``
-     - ``rp_clk``
-     - The register-port front end. The ``clk`` domain runs on.
+     - ``rp_clk``, ``clk``
+     - The register port's handshake, in the front end and in the core. The
+       rest of the ``clk`` domain runs on.
      - ``rp_ack`` and ``rp_rdata`` are low. A transfer cut by the reset may
        or may not have been performed, so software repeats it once
        ``rp_ack`` is low.
@@ -257,9 +259,14 @@ taps. Software does the following:
    if any.
 
 ``dm_valid`` follows the input valid from the first pair after a reset, but
-the tracker has no master until the pilot search locks. Until ``STATUS``
-shows ``anchored`` and one more block has passed, a carrier can sit a
-quarter turn off, so the demapper output of that time should not be used.
+the tracker has no master until the pilot search locks, and it settles
+after ``STATUS`` shows ``anchored``. With pilots in every block a carrier
+can still make wrong decisions up to 7 blocks after the block in which
+``anchored`` shows, at any ramp up to the limit of either sign and with
+crosstalk taps up to 12/128 (1 block without crosstalk). With sparse pilots
+the settling takes up to about three pilot spacings. The demapper output of
+that time should not be used (*Moonwort-CPR specification*, Master and
+adjustment, gives the model's figures).
 
 To change the taps, software rewrites an idle plan and then switches
 ``plan_select`` to it. The switch is atomic and takes effect at the next
@@ -272,7 +279,7 @@ The register port is a four-phase ``rp_req``/``rp_ack`` handshake on
 ``rp_clk`` with a 10-bit word address and 32-bit data, one transfer at a
 time. An idle transfer takes about six ``rp_clk`` periods (60 ns). The core
 performs an access in a cycle in which the addressed store is free, and it
-acknowledges nothing while the ``clk`` domain is in reset. The port pins
+performs none while the ``clk`` domain is in reset. The port pins
 have half the ``rp_clk`` period (5 ns) outside the block in each direction. The
 handshake, the register map and the outcome of every collision are in the
 *Moonwort-CPR interface*, Register port.

@@ -269,13 +269,15 @@ Partition ports
      - out
      - 1
      - south
-     - the output pair is valid
+     - the output pair is valid; low from the cycle after ``rst_n`` is first
+       sampled low until pair 0 is at the pins
    * - ``out_data``
      - out
      - 32
      - south
      - lane ``l`` at bits ``16l``, the demapper word of the symbol; the pair
-       of pair time ``t`` is at the pins in cycle ``t + 23``
+       of pair time ``t`` is at the pins in cycle ``t + 23``; zero while
+       ``out_valid`` is low
    * - ``scan_en``
      - in
      - 1
@@ -319,8 +321,9 @@ The port is a four-phase handshake on ``rp_clk``:
 1. With ``rp_ack`` low, the requester sets ``rp_we``, ``rp_addr`` and
    ``rp_wdata`` and raises ``rp_req``. It holds them until ``rp_ack`` rises.
 2. The front end captures the request at the next rising edge of ``rp_clk``.
-   Two ``clk`` flops later the core sees it, waits for a free cycle of the
-   addressed resource and performs the access.
+   Two ``clk`` flops later the core sees it and takes the command, once per
+   request. It waits for a free cycle of the addressed resource and performs
+   the access.
 3. The acknowledge passes a two-flop synchronizer clocked on the falling
    edge of ``rp_clk``, and the next rising edge raises ``rp_ack`` and loads
    ``rp_rdata`` together. After a read, ``rp_rdata`` holds the data while
@@ -334,16 +337,22 @@ third ``rp_clk`` edge after ``rp_req`` rises and falls on the third edge after
 it falls. A transfer in which the requester answers within one ``rp_clk``
 period therefore takes about six ``rp_clk`` periods (60 ns).
 
-While the ``clk`` domain is in reset the core acknowledges nothing, and a
-request waits until the reset ends. From the first rising edge of ``rp_clk``
-after ``rp_rst_n`` falls, ``rp_ack`` and ``rp_rdata`` are zero, and a request
-raised after the reset ends is taken two edges later, once the reset
-synchronizer has released.
+The handshake registers on both sides of the port, in the front end and in
+the core, are reset by ``rp_rst_n`` alone, which reaches the core through a
+reset synchronizer of its own on ``clk`` and one more register. While the
+``clk`` domain is in reset the core performs no access, and a request waits
+until the reset ends. Apart from a reset of ``rp_rst_n``, every request gets
+one acknowledge and ``rp_ack`` falls only after ``rp_req`` falls. From the
+second rising edge of ``rp_clk`` after ``rp_rst_n`` falls, ``rp_ack`` and
+``rp_rdata`` are zero.
+After ``rp_rst_n`` rises, the third rising edge of ``rp_clk`` is the first
+that captures ``rp_req``.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read zero. A write to an
+Addresses are word addresses. Unlisted addresses read zero. Bits that the
+table does not list read zero, and writes to them are ignored. A write to an
 unlisted address or to a read-only register is acknowledged and changes
 nothing. A write-one-to-clear bit (W1C) is cleared by a write with that bit
 set, and a write with it clear leaves it alone. All registers are in the
@@ -406,12 +415,11 @@ set, and a write with it clear leaves it alone. All registers are in the
 ``LOCK_LOSSES`` lets software see how often the pilot search loses lock
 without polling ``STATUS``. It counts the results that clear ``locked`` by
 the fourth miss in a row (*Moonwort-CPR specification*, Pilot-position
-search) and stops at 0xFFFF. Bits 31:16 read zero. Only a reset of
-``rst_n`` clears it, and a reset of ``rp_rst_n`` alone leaves it as it is.
-Clearing ``pilot_enable`` stops the search at the next block without a
-loss, so ``locked`` falls and the count neither rises nor clears. A read
-has no side effect, so a read cut by a reset of ``rp_rst_n`` can simply be
-made again.
+search) and stops at 0xFFFF. Only a reset of ``rst_n`` clears it, and a
+reset of ``rp_rst_n`` alone leaves it as it is. Clearing ``pilot_enable``
+stops the search at the next block without a loss, so ``locked`` falls and
+the count neither rises nor clears. A read has no side effect, so a read
+cut by a reset of ``rp_rst_n`` can simply be made again.
 
 ``lock_lost`` is set in every cycle in which the pilot search loses lock,
 by the same results that ``LOCK_LOSSES`` counts, and still once the count
@@ -433,12 +441,12 @@ Requests that meet
    * - Case
      - Outcome
    * - Port access to the pilot store against a pilot test
-     - The pilot test reads the store in every cycle in which the equalizer
-       register holds a valid pilot. The port access waits for the first
-       cycle that does not, so during a burst of back-to-back pilots it
-       waits until the burst ends. The wait lasts as long as the burst,
-       which only the equalizer's longest run of pilot cycles limits. The
-       access is then performed in that cycle.
+     - The store is busy in every cycle in which the equalizer register
+       holds a valid pilot, whatever ``pilot_enable`` is. The port access
+       waits for the first cycle that does not, so during a burst of
+       back-to-back pilots it waits until the burst ends. The wait lasts as
+       long as the burst, which only the equalizer's longest run of pilot
+       cycles limits. The access is then performed in that cycle.
    * - Port access to the coefficient store against a reload
      - The reload reads two rows early in each block and has priority. A
        port access waits for a free cycle. A write is a read-modify-write of
@@ -456,6 +464,12 @@ Requests that meet
        cycle in which the core performs the access, so a loss whose result
        takes effect at the end of that cycle is not in the value read and
        shows in the next read.
+   * - Read against the update of window ``w``
+     - ``UPDATES`` counts a window, and an acquisition sets ``anchored``, at
+       the end of pair time ``32(w + 1) + 19``. ``FRAME_MISMATCH`` counts at
+       the end of ``32(w + 1) + 20``, and ``MASTER`` takes ``M(w + 2)`` at the
+       end of ``32(w + 1) + 30``. A read returns the value as it stands in the
+       cycle in which the core performs it.
    * - Loss of lock in the cycle in which the core performs a write that
        clears ``lock_lost``
      - The loss wins and ``lock_lost`` stays set. A loss one cycle earlier
@@ -464,16 +478,23 @@ Requests that meet
      - The count is not affected. Every loss is counted, whether or not its
        ``lock_lost`` has been cleared.
    * - ``lock_lost`` over a reset of ``rp_rst_n`` alone
-     - Kept. The bit is in the ``clk`` domain, which that reset does not
-       reach.
+     - Kept. That reset reaches only the handshake registers of the port.
    * - ``lock_lost`` over a reset of ``rst_n``
      - Cleared, with the count and every other register.
    * - Two port requests
      - Cannot meet: the handshake carries one transfer at a time.
-   * - Access in the first cycle after a ``rst_n`` reset
-     - A request raised during the reset, or in its first cycle, is
-       performed after the reset and reads the reset values of the
-       registers. The pilot and coefficient stores keep their contents.
-   * - Access in the first cycle after a ``rp_rst_n`` reset
-     - The front end takes a request raised once ``rp_ack`` is low. A
-       transfer cut by the reset may or may not have been performed.
+   * - Port transfer against a reset of ``rst_n``
+     - The reset does not reach the handshake. A request that the core has
+       not performed by the second rising edge of ``clk`` after ``rst_n``
+       falls waits and is performed once after the reset, with its own
+       command. A register read raised during the reset, or in its first
+       cycle, returns the reset value. An access performed before is not
+       performed again and keeps its acknowledge, which ``rp_ack`` shows
+       until ``rp_req`` falls. A coefficient write whose row has been read
+       is written back whole. The pilot and coefficient stores keep their
+       contents.
+   * - Port transfer against a reset of ``rp_rst_n``
+     - A transfer cut by the reset may or may not have been performed, but
+       it is never performed after the reset, and no acknowledge of it
+       reaches ``rp_ack``. The front end takes a request raised once
+       ``rp_ack`` is low, and the core performs it with its own command.

@@ -319,26 +319,36 @@ spans pairs ``32b + 4`` to ``32b + 20``, all in the block, so it was searched
 on one test grid. Its rotation happens at edge 6 and its argmin is known at
 edge 20, which is cycle 26 of the block on the rotation timeline, ahead of
 the next block's first rotation. The loop delay is therefore exactly one
-block. The step of block ``b`` is
+block. With ``s = s_k*(2 (32b + 12))``, the test phase chosen for the
+deciding pair, the center move of block ``b`` is
 
 .. code-block:: text
 
-   step(b) = s_k*(2 (32b + 12))    if pairs 32b + 4 .. 32b + 20 are all valid
-             0                     otherwise
+   move(b) = 0          if a pair of 32b + 4 .. 32b + 20 is invalid, or J(b) != 0
+             s + 2      if s = P - 1
+             s - 2      if s = -(P - 1)
+             s          otherwise
 
 and the offset of the next block is
 
 .. code-block:: text
 
-   O(b + 1) = O(b) + step(b) + M(b) - M(b + 1) + J(b)
+   O(b + 1) = O(b) + move(b) + M(b) - M(b + 1) + J(b)
 
 with 8-bit wrapping adds. ``M(b + 1)`` is the master and ``J(b)`` the
 carrier's own adjustment, both delivered by the top during block ``b``
 (see Master and adjustment). So the center moves by
-``C(b + 1) = C(b) + step(b) + J(b)``, and a new master never moves it. The
-base ``O(b) + M(b) - M(b + 1) + J(b)`` is formed before the block ends, so
-the closing path is one 8-bit add of the chosen step plus its select. A
-window that is not fully valid drops only the step. The master term and the
+``C(b + 1) = C(b) + move(b) + J(b)``, and a new master never moves it.
+
+The two outer test phases move the center by ``P + 1`` units (9 at P = 8)
+instead of their own ``P - 1``, so that the center gains on a carrier that
+lags at the frequency limit. The final derotation still uses the chosen
+test phase itself (see Unwrap, final derotation and decision). A carrier
+that takes an adjustment takes no move in that block, so the adjustment
+puts its center exactly where the top aims it. The base
+``O(b) + M(b) - M(b + 1) + J(b)`` is formed before the block ends, so the
+closing path is one 8-bit add of the chosen move plus its select. A window
+that is not fully valid drops only the move. The master term and the
 adjustment are still applied, so the center stays continuous when a master
 changes during a gap.
 
@@ -348,25 +358,55 @@ no lock bound on it. Loss of lock is detected from pilots instead.
 Frequency limit
 ~~~~~~~~~~~~~~~
 
-The center moves by one step per block, at most ``P - 1`` units, which is 7
-units at P = 8. With a residual frequency offset of ``r`` units per block the
-deciding pair sees a phase error close to ``r``, since the loop delay is one
-block, and the nearest step follows it while ``|r|`` does not exceed the
-largest step, from a small starting error. The tracker's limit is therefore
-7 units per block of 64 symbols, which is 2 pi x 7 / (256 x 64) = 2.68 mrad per
-symbol of the slice. A ramp of 8 units per block leaves the search range and
-the carrier slips by a quadrant within a few blocks unless a pilot restores
-it. The model confirms the limit with ramps of 6.5 and 8 units per block.
+With a residual frequency offset of ``r`` units per block the phase error
+``e`` at the deciding pair grows by ``r`` less the center move from one
+block to the next, since the loop delay is one block. Take ``r > 0``. An
+error below ``P - 2`` chooses a test phase of at most ``P - 3``, so it grows
+by at least ``r - (P - 3)``. An error of ``P - 2`` or more chooses the outer
+phase, whose move of ``P + 1`` shrinks it by ``P + 1 - r``. The error
+therefore settles below about ``(P - 2) + r - (P - 3) = r + 1`` units, and
+a negative ramp is the mirror image. It stays within the test grid, at most
+one unit past the outer test phase, while ``r <= P - 1``, and on a larger
+lag the outer moves still gain ``P + 1 - r`` units a block, two at the
+limit. The tracker's limit is therefore 7 units per block of 64 symbols,
+which is 2 pi x 7 / (256 x 64) = 2.68 mrad per symbol of the slice.
+Without pilots the loop still follows a ramp above the limit, up to
+``P + 1`` units a block, with the error past the grid, and beyond that it
+cannot gain and slips. With pilots it does not settle there: at 9 units a
+block with pilots in every block the carriers are restarted again and
+again. The tracking studies (``python3 model/studies.py`` on the working
+tree) measure, without pilots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ramp (units a block)
+     - Error at the deciding pair
+     - Wrong decisions
+   * - +-6.5
+     - at most 7.9 units
+     - none
+   * - +-7
+     - at most 6.6 units
+     - none
+   * - +-9
+     - at most 9.4 units
+     - none
+   * - +-9.25
+     - past 16 units from block 27, then slips
+     - 82%
 
 Inside a block the test grid is fixed, so a symbol near a block edge whose
 window reaches into the neighboring block is scored on two grids. Near an
-update such a symbol can be derotated up to the step size off the ideal
-phase. This loss is accepted. At a ramp of 6.5 units a block the model
-measures a mean error of 0.65 units in the middle of the block (pairs 8 to
-23) and up to 4.9 units at its edges.
+update such a symbol can be derotated off the ideal phase by up to one grid
+step (2 units), the two units by which an outer move carries the next grid
+past its test phase, and the drift over half a block, which is 7.25 units at
+a ramp of 6.5. This loss is accepted. At a ramp of 6.5 units a block the
+same run measures a mean error of 0.61 units in the middle of the block
+(pairs 8 to 23) and up to 6.4 units at its edges.
 
-A gap inside the deciding window drops that block's step, so a stream with a
-one-cycle gap every 17 cycles or less takes no steps at all. Such a stream
+A gap inside the deciding window drops that block's move, so a stream with a
+one-cycle gap every 17 cycles or less takes no moves at all. Such a stream
 keeps its phase only where the phase is static or a pilot restarts the
 carrier.
 
@@ -402,7 +442,11 @@ expected at the next pilot cycle), a generation count ``gen``, a hit count, a
 miss count and the states ``locked`` and ``anchored``. All are cleared by a
 reset of ``rst_n`` and held cleared while the control bit ``pilot_enable`` is
 0. The bit is sampled at pair time ``32b`` for block ``b``. In a block where
-it is 0 no test is launched and results in flight are discarded.
+it is 0 no test is launched and results in flight are discarded. A window
+whose pilots counted before the search was stopped still forms its update,
+as an acquisition, sends its slice word and counts in ``UPDATES``. Its
+acquisition shows ``anchored`` set only to a read in the next cycle, pair
+time ``32(w + 1) + 20``, because the stopped search clears it again.
 
 - A valid pilot cycle at pair time ``t`` reads entry ``ptr`` from the pilot
   store in cycle ``t`` and is tested against it. The test is tagged with the
@@ -450,14 +494,19 @@ During block ``w + 1`` it forms, for the update into block ``w + 2``:
 .. code-block:: text
 
    a(c)  = angle8(S(c))                       each carrier's pilot phase
-   e(c)  = a(c) - C_c(w)                      signed, against the center in block w
+   d(c)  = a(c) - C_c(w)                      signed, against the center it was measured under
+   e(c)  = a(c) - C_c(w + 1)                  signed, against the center in block w + 1
    Ssum  = sum_c derot(S(c), O_c(w) - O_0(w)) the pilots aligned to carrier 0
    N     = the neighbor slice's sum, or 0
 
-``C_c(w) = M(w) + O_c(w)``, with ``O_c(w)`` read from the link words of
-block ``w``. The update is formed with ``anchored`` as it stands at pair time
-``32(w + 1) + 19``, and an acquisition sets ``anchored`` even if a loss of
-lock clears it in that same cycle. When no pilot counted in window ``w``, the master is kept,
+``C_c(w) = M(w) + O_c(w)`` is the center under which the pilots were
+measured, ``C_c(w + 1) = M(w + 1) + O_c(w + 1)`` the center of the block in
+which the adjustment is applied, and ``O_c(w)`` and ``O_c(w + 1)`` are read from
+the link words of blocks ``w`` and ``w + 1``. The update is formed with
+``anchored`` as the results of pair time ``32(w + 1) + 19`` leave it, so a
+loss of lock that takes effect at the end of that cycle makes it an
+acquisition. An acquisition sets ``anchored`` even if a loss of lock clears
+it in that same cycle. When no pilot counted in window ``w``, the master is kept,
 ``M(w + 2) = M(w + 1)``, and every ``J`` is 0. Otherwise:
 
 - Acquisition (``anchored`` is 0): ``M(w + 2) = a(0)`` and
@@ -468,7 +517,7 @@ lock clears it in that same cycle. When no pilot counted in window ``w``, the ma
   the master follows carrier 0's pilot phase, averaged over the four
   carriers and the neighbor slice, whatever the phases between the
   carriers. For each carrier,
-  ``q = floor((e(c) + 32) / 64)`` and ``r = e(c) - 64 q``. If ``|r| <= 16``
+  ``q = floor((d(c) + 32) / 64)`` and ``r = d(c) - 64 q``. If ``|r| <= 16``
   the carrier is in lock up to a quadrant and ``J_c(w + 1) = 64 q`` (0 when
   there is no quadrant error). Otherwise the carrier has lost lock and
   ``J_c(w + 1) = e(c)``, which restarts it on its pilot phase.
@@ -480,15 +529,79 @@ The adjustment fixes the absolute phase of each carrier, which blind search
 alone cannot, since 16QAM looks the same after a quarter turn. Pilot cycles
 may come back to back or far apart. Between pilots the tracker holds its
 master and the carriers track on their own, and the cases use spacings of up
-to 16 blocks. With
-``J_c(w + 1)`` applied, ``C_c(w + 2)`` lies within the last two steps of the
-pilot phase.
+to 8 blocks (the studies 16).
+
+A carrier that takes ``J_c(w + 1)`` takes no move in block ``w + 1``, so an
+acquisition or a restart puts its center exactly on its pilot phase,
+``C_c(w + 2) = a(c)``. Under a ramp of ``f`` units a block the carrier is
+then ahead of the center by about ``2f + (12 - p) f / 32`` at the deciding
+pair of block ``w + 2``, where ``p`` is the mean pair position of the
+counted pilots. That is 14.5 units at the limit with pilots at pairs 2, 5,
+8 and 11 of every block, and the outer moves close it at ``P + 1 - f`` units
+a block. The lock test reads ``d(c)``, the pilot phase against the center
+it was measured under, so the lag that a ramp leaves at the pilots (about
+``f - (12 - p) f / 32``) does not add to what the test takes for a lost
+carrier.
 
 Before acquisition the quadrant of each carrier is arbitrary, so with
 crosstalk the taps are rotated by a wrong quarter turn until one block after
-the acquisition. In the model's reset case one carrier settled 12 units off
-after acquisition, drifted to 26 units and made 124 wrong decisions over
-three blocks, until a pilot window restarted it. This settling is accepted.
+the acquisition. A carrier that this throws out of lock is restarted by a
+later window. The acquisition studies (``python3 model/studies.py`` on the
+working tree) start each acquisition from reset with noiseless 16QAM, random
+carrier phases, plan 0 matching the channel and ``pilot_enable`` and
+``reload_enable`` set together, and count the blocks from the one in which
+``STATUS`` first shows ``anchored`` to the last one with a wrong decision in
+pairs 8 to 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilots
+     - Crosstalk taps
+     - Ramps (units a block)
+     - Acquisitions
+     - Last wrong decision, blocks after anchored
+   * - pairs 2, 5, 8, 11 of every block
+     - none
+     - +-7
+     - 220
+     - 1
+   * - pairs 2, 5, 8, 11 of every block
+     - none
+     - +-6.5, +-6, +-3, 0
+     - 84
+     - 0
+   * - pairs 2, 5, 8, 11 of every block
+     - up to 12/128
+     - +-7
+     - 128
+     - 5
+   * - pairs 2, 5, 8, 11 of every block
+     - up to 12/128
+     - +-6.5, +-6, +-3, 0
+     - 84
+     - 4
+   * - pair 2 of every 8th block
+     - none
+     - +-7, 0
+     - 56
+     - 8
+   * - pair 2 of every 8th block
+     - up to 12/128
+     - +-7, 0
+     - 72
+     - 9
+
+Block ``A``, in which ``anchored`` shows, still has the old quadrants, and
+block ``A + 1`` starts about two blocks of ramp behind. With one pilot cycle
+every 8 blocks the lag at the limit is about 16 units, where a carrier can
+slip a quadrant instead of catching up, and it then waits for the next
+window. This settling is accepted. Larger samples of the model give longer
+tails: with pilots in every block and taps up to 12/128, 7 blocks in 400
+acquisitions; with one pilot cycle every 8 blocks and such taps, 25 blocks
+in 400 acquisitions at +-7; with one every 16 blocks and such taps, 19 of 32
+acquisitions at +-7 lost one carrier for 16 to 20 blocks, until the next
+window restarted it.
 
 The master, ``M(w + 2)``, and each carrier's ``J_c(w + 1)`` are sent to the
 partitions with ``mst_update``, which the top asserts once in every block,
@@ -602,9 +715,10 @@ Clocks, resets and modes
      - 10 ns, asynchronous to ``clk``
      - the register-port front end
 
-``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port. Each
-is synchronized in the top with asynchronous assertion and synchronous
-release. Because ASAP7 scan flops have no asynchronous reset, the rest of the
+``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port,
+whose handshake registers lie on both clocks. Each reset is synchronized in
+the top with asynchronous assertion and synchronous release, and
+``rp_rst_n`` has a synchronizer on each clock. Because ASAP7 scan flops have no asynchronous reset, the rest of the
 logic resets synchronously. The ``clk`` reset is pipelined to the partitions,
 which take it as a synchronous input.
 
@@ -612,21 +726,24 @@ which take it as a synchronous input.
   search and the control register. Within four cycles of ``rst_n`` falling,
   ``dm_valid`` is low, and it stays low until the first pair after the reset
   comes out. Symbols that arrive during the reset are dropped. The pilot and
-  coefficient stores keep their contents. A register-port request made during
-  the reset is held and performed after it, because the port does not
-  acknowledge while the ``clk`` domain is in reset.
+  coefficient stores keep their contents. The reset does not reach the
+  register port's handshake, and the port performs no access while the
+  ``clk`` domain is in reset, so a request made or waiting during the reset
+  is performed once after it, and an access performed before it is not
+  performed again and keeps its acknowledge.
 - Each clock must run while its reset is low, for at least four cycles of
   that clock, because the logic behind the synchronizers resets
   synchronously.
-- A reset of ``rp_rst_n`` alone clears the front end: ``rp_ack`` and
-  ``rp_rdata`` go low. The ``clk`` domain runs on. A transfer that was under
-  way may or may not have been performed, and the requester starts it again
-  once ``rp_ack`` is low.
+- A reset of ``rp_rst_n`` alone clears the port's handshake on both clocks:
+  ``rp_ack`` and ``rp_rdata`` go low, and an access still waiting for its
+  store is dropped. The rest of the ``clk`` domain runs on. A transfer that
+  was under way may or may not have been performed, but never after the
+  reset, and the requester starts it again once ``rp_ack`` is low.
 
 The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns). Every flop is
-swapped for a scan flop after the floorplan, apart from the four flops of
-the two reset synchronizers, which clear asynchronously and have no scan
+swapped for a scan flop after the floorplan, apart from the six flops of
+the three reset synchronizers, which clear asynchronously and have no scan
 twin. The two falling-edge flops of the register port's acknowledge
 synchronizer become falling-edge scan flops. Clock gates are
 ICG cells behind a wrapper whose test enable is ``scan_en``. They gate the
@@ -695,9 +812,12 @@ in all. At 52% that asks for a core of 8,805 um2, so the core is 93.96 um
 square (1,740 sites by 348 rows, 8,829 um2) and the partition 96.12 um square
 with four rows of margin.
 
-The 1.25 GHz grade keeps this outline and every pin. Its synthesized cells
-and scan flops fill 54.2% of the core at the start of placement, against
-the planned 52%, which the floorplan check reports and holds under 60%.
+The 1.25 GHz grade keeps this outline and every pin. Its synthesized cells,
+scan flops and tap cells fill 50.3% of the core at the start of placement,
+and the floorplan check holds the start to 52% within 2%. The kit's small
+inverting gates (xp) are allowed in the partition for this: without them
+every AOI, OAI, NAND and NOR gate is built of x1 cells or larger, and the
+start comes to 54.6%.
 
 The top's outline then follows from the row of partitions. With partition
 width and height ``Pw`` = ``Ph`` = 96.12 um, channel ``C``, end margins ``E``,
@@ -959,3 +1079,16 @@ Revision history
        again at the new period. The one RTL change copies the test phases'
        sine and cosine registers for each lane. The 1.125 GHz grade stays
        release 1.3, rebuilt from its commit.
+   * - 1.5
+     - Two repairs of the 1.25 GHz grade, with the same outline, pins and
+       port budgets. The tracking loop follows a ramp at the frequency limit
+       after every acquisition and restart: the outer test phases move the
+       center by ``P + 1``, a block that takes an adjustment takes no move,
+       and a restart places the center on the pilot phase (see Offset
+       update and Master and adjustment). Outputs at a ramp change from
+       release 1.4 wherever an outer test phase is chosen or a carrier is
+       adjusted. The register port's handshake on ``clk`` takes
+       ``rp_rst_n`` instead of ``rst_n`` (see Clocks, resets and modes), so
+       each request gets one acknowledge across a reset of either alone.
+       Both levels are implemented again. Releases 1.3 and 1.4 do not
+       carry these repairs.

@@ -65,7 +65,7 @@ step top_flat_timing make flat-timing LEVEL=cpr_top
 step top_ir_drop make ir-drop LEVEL=cpr_top
 
 # The same GDS and hand-off bytes as the build that recorded them
-step release_bytes sha256sum --check runs/release_1.4.sha256
+step release_bytes sha256sum --check runs/release_1.5.sha256
 
 # Release 1.3, the 1.125 GHz grade with its metal-only ECO, rebuilt from its
 # commit at its recorded bytes

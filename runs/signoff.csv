@@ -21,18 +21,18 @@ cpr_part_1250,bench_port_transfers_per_update,0.33
 cpr_part_1250,bench_sustained_end_ns,33344.9
 cpr_part_1250,bench_sustained_start_ns,31092.9
 cpr_part_1250,bench_symbols_per_cycle,8
-cpr_part_1250,cell_area_um2,4427.44
+cpr_part_1250,cell_area_um2,4046.43
 cpr_part_1250,core_area_um2,8828.48
 cpr_part_1250,die_area_um2,9239.05
 cpr_part_1250,excepted_endpoints,0
 cpr_part_1250,exceptions,4
-cpr_part_1250,hold_slack_ns,0.009727
+cpr_part_1250,hold_slack_ns,0.008218
 cpr_part_1250,period_ns,0.8
-cpr_part_1250,power_mw,27.7056
-cpr_part_1250,setup_slack_ns,0.00937
-cpr_part_1250,synth_cells,28857
+cpr_part_1250,power_mw,25.4472
+cpr_part_1250,setup_slack_ns,0.011611
+cpr_part_1250,synth_cells,29134
 cpr_part_1250,timed_endpoints,15780
-cpr_part_1250,wire_length_um,136663
+cpr_part_1250,wire_length_um,130780
 cpr_top,bench_latency_cycles,24
 cpr_top,bench_port_transfers_per_update,0.33
 cpr_top,bench_sustained_end_ns,33823.9

@@ -116,12 +116,14 @@ export CTS_STRUCTURE_TCL = $(CONFIG_DIR)/partition_clock.tcl
 export CTS_BALANCE_TCL = $(CONFIG_DIR)/partition_clock_delay.tcl
 # Partitions' registers against the top's mean at SS and FF, in ps, as the
 # placement estimate after the tree and the partition's views see them. The
-# aim is taken from the first routed build with spare cells: its estimate
-# read -8.4 ps (SS) and -5.4 ps (FF), and flat timing of the routed top,
-# with each partition's SPEF, then put the partitions' registers at -3.3 and
-# -0.7 ps from the top's mean. The estimate thus reads 5.1 and 4.7 ps early,
-# and the aim is set that far below zero, so that flat timing lands at zero.
-export CTS_PARTITION_AIM_PS = -5.1 -4.7
+# aim is taken from a routed build on the partition with the kit's small
+# gates: its estimate read -6.8 ps (SS) and -3.3 ps (FF), and flat timing of
+# the routed top, with each partition's SPEF, then put the partitions'
+# registers at -11.0 and -3.5 ps from the top's mean. The estimate thus reads
+# 4.2 and 0.2 ps late, and the aim is set that far above zero. No choice of
+# delay buffers reaches both aims: the nearest reads -1.2 and +7.3 ps, and
+# flat timing then puts the partitions at -4.2 ps (SS) and +8.4 ps (FF).
+export CTS_PARTITION_AIM_PS = 4.2 0.2
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_WIRE_LAYER = M5
 # The branches behind the nine clock gates, and single leaves, came out up

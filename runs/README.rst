@@ -562,3 +562,52 @@ folder.
      - GDS and manifests as ``runs/release_1.4.sha256``; IR 1.699% /
        1.507% at 1.25 times; read-back PASS at both levels
      - *Release builds*
+   * - model: tracking loop repaired at the frequency limit
+     - ``619595a``
+     - model
+     - 220 acquisitions a ramp, case 5 set-up
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 220 with late wrong decisions at +-7 (43 of 220 before); last
+       error within 2 blocks of the enable
+     - *Tracking at the frequency limit*
+   * - partition start with the kit's small inverting gates
+     - ``8fb8be5``
+     - cpr_part
+     - routed, whole sign-off with the record (PASS, 28 checks)
+     - +11.6 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router, 0 deck beyond stock
+     - start 50.3% (54.6% before); 29,134 cells synthesized, 32,469 routed;
+       25.4 mW
+     - *Partition start utilization at 52%*
+   * - top on the new partition, partition clock aim 4.2 / 0.2 ps
+     - ``8fb8be5``
+     - cpr_top
+     - routed, flat timing
+     - +3.4 (global route); +11.6 flat inside, +20.2 outside
+     - 0
+     - +8.2 (FF, flat)
+     - 0
+     - n/a
+     - partitions -4.2 ps (SS), +8.4 ps (FF) from the top's mean,
+       ``u_part2`` +10.8 ps (FAIL); estimate -1.2 / +7.3 ps. The first
+       build (aim -5.1 / -4.7) read -11.0 / -3.5 ps, and aims -4.5 / +1.5
+       and -2.5 / +1.0 both gave -9.2 / +7.0 ps
+     - *Partition start utilization at 52%*
+   * - top sign-off with the record on the release 1.5 sources
+     - ``9ea9be0``
+     - cpr_top
+     - routed, whole sign-off with the record (SIGNOFF PASS (29 checks))
+     - +15.6 (sign-off)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - clean beyond the stock rules, LVS clean
+     - 117.7 mW
+     - *Register port across one-sided resets*
